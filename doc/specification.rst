@@ -1,0 +1,542 @@
+Satinwood-RCE specification
+===========================
+
+Satinwood-RCE scores particle poses against a range scan. For each pose it
+casts every beam of the current scan through a 512 x 512-cell occupancy
+window, finds the cell where the beam stops, and adds the beam-model
+log-likelihood of the measured range into the particle's score. The block is
+one flat level, ``rce``, built for ASAP7 at 1.0 GHz.
+
+The ports, the register ring and the outcome of every request that can meet
+another are given in the Satinwood-RCE interface specification. This document
+gives the algorithm with its exact arithmetic, the clocks and resets, the
+micro-architecture, and the floorplan.
+
+Operation
+---------
+
+You load a scan of up to 512 beams over the range port, a map of 2,048 tiles
+over the tile port, and a configuration and trig table over the register ring.
+You then send poses. Each pose becomes a particle, which holds one of four
+contexts until its score leaves. For each beam of the particle's scan the
+engine:
+
+#. adds the beam angle to the pose heading and folds the sum into the first
+   octant,
+#. reads cosine, sine and secant from the trig table,
+#. finds the endpoint at maximum range with two 16 x 16 multiplies and builds
+   Bresenham parameters,
+#. hands them to the next free marcher, which steps one cell a cycle through
+   the held 16 x 8-cell tile and fetches the next tile from the grid banks when
+   it leaves the current one,
+#. scores the stopping distance against the measured range in a pipelined
+   scorer, and adds the result into the particle's accumulator.
+
+When every beam of a particle has been scored, the score leaves on the score
+port, in pose order.
+
+Number formats
+--------------
+
+All values are unsigned unless stated. ``Qm.n`` is a fixed-point value with
+``m`` integer and ``n`` fractional bits. Distances are in cells of the
+occupancy grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Width
+     - Format
+     - Notes
+   * - pose x, y; map origin x, y
+     - 16
+     - Q12.4 cells
+     - world coordinates
+   * - heading, beam angle
+     - 16
+     - binary angle
+     - 65,536 units per turn, counter-clockwise from +x
+   * - measured range z
+     - 15
+     - Q11.4 cells
+     - extended to 16 bits with a zero
+   * - maximum range ``RANGE_MAX``
+     - 16
+     - Q12.4 cells
+     - at most 4,095 cells
+   * - cosine, sine
+     - 16
+     - Q1.15
+     - ``0x8000`` is 1.0
+   * - secant
+     - 16
+     - Q2.14
+     - ``0x4000`` is 1.0
+   * - weights ``W_HIT``, ``W_SHORT``, ``W_MAX``, ``W_RAND``
+     - 16
+     - Q0.16
+     -
+   * - ``K_HIT``
+     - 16
+     - Q4.12
+     - 1 / (2 sigma\ :sup:`2` ln 2), per square cell
+   * - ``LAMBDA_SHORT``
+     - 16
+     - Q0.16
+     - lambda / ln 2, per cell
+   * - beam log-likelihood, particle score
+     - 32
+     - signed Q16.16
+     - base-2 logarithm
+
+The beam model uses base-2 exponentials throughout, so that ``K_HIT`` and
+``LAMBDA_SHORT`` carry the factor 1 / ln 2 and the score is a base-2 log.
+Software folds the normalizing constants of each term into its weight.
+
+Window and tiles
+----------------
+
+The window starts at the map origin (``ORIGIN_X``, ``ORIGIN_Y``). A pose's
+window-relative position is ``rx = x - ORIGIN_X`` and ``ry = y - ORIGIN_Y``,
+each as a signed 17-bit difference. Its start cell is ``sx = rx >>> 4`` and
+``sy = ry >>> 4`` (arithmetic shift, so the fraction is dropped toward minus
+infinity). A cell ``(cx, cy)`` is inside the window when both lie in 0 to 511.
+
+The window is 32 tiles across and 64 tiles down. A tile is 16 cells wide and
+8 cells high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - tile of cell ``(cx, cy)``
+     - ``tx = cx[8:4]``, ``ty = cy[8:3]``
+   * - tile index (11 bits)
+     - ``{ty[5:0], tx[4:0]}``
+   * - bit of the cell in its tile word
+     - ``16 * cy[2:0] + cx[3:0]``; 1 is occupied
+   * - bank of tile ``(tx, ty)``
+     - ``(tx + 3 * ty) mod 8``
+   * - address in that bank
+     - ``{ty[5:0], tx[4:3]}``
+
+Horizontal, vertical and both diagonal neighbours of a tile lie in different
+banks, so a marcher that crosses a tile corner never waits on itself, and
+marchers on neighbouring beams spread over the banks.
+
+Beam setup
+----------
+
+Direction and octant
+~~~~~~~~~~~~~~~~~~~~
+
+For beam angle ``a`` and heading ``h`` the direction is
+``theta = (h + a) mod 65536``. Its octant is ``o = theta[15:13]`` and the angle
+within the octant is ``theta[12:0]``. The folded angle is ``phi =
+theta[12:0]`` for even octants and ``phi = ~theta[12:0]`` (that is, 8,191 minus
+it) for odd ones. The trig-table index is ``phi[12:5]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Octant
+     - Major axis
+     - x step
+     - y step
+   * - 0
+     - x
+     - +1
+     - +1
+   * - 1
+     - y
+     - +1
+     - +1
+   * - 2
+     - y
+     - -1
+     - +1
+   * - 3
+     - x
+     - -1
+     - +1
+   * - 4
+     - x
+     - -1
+     - -1
+   * - 5
+     - y
+     - -1
+     - -1
+   * - 6
+     - y
+     - +1
+     - -1
+   * - 7
+     - x
+     - +1
+     - -1
+
+Trig table
+~~~~~~~~~~
+
+The table holds 256 words of 64 bits. Entry ``i`` describes the angle at the
+centre of its interval, ``alpha = (i + 0.5) * 45 / 256`` degrees. Software
+loads it over the register ring, so the engine uses whatever values it holds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Expected content
+   * - 15:0
+     - ``cos``
+     - ``round(32768 * cos(alpha))``, Q1.15
+   * - 31:16
+     - ``sin``
+     - ``round(32768 * sin(alpha))``, Q1.15
+   * - 47:32
+     - ``sec``
+     - ``round(16384 / cos(alpha))``, Q2.14
+   * - 63:48
+     - unused
+     - ignored
+
+For example entry 0 holds cosine ``0x8000``, sine ``0x0032`` and secant
+``0x4000``, and entry 255 holds ``0x5AA6``, ``0x5A5F`` and ``0x5A5F``.
+
+Endpoint and Bresenham parameters
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The major and minor distances to maximum range, in whole cells, are
+
+::
+
+   N = (RANGE_MAX * cos + 2^18) >> 19
+   M = (RANGE_MAX * sin + 2^18) >> 19,  then M = min(M, N)
+
+Each product is 32 bits wide. ``N`` is at most 4,095 and fits 13 bits.
+
+The marcher walks ``N`` steps along the major axis from the start cell. The
+error term starts at ``D = 2M - N`` and each step is:
+
+::
+
+   major += major step
+   if D > 0:  minor += minor step;  D += 2M - 2N
+   else:      D += 2M
+
+For ``N = 4`` and ``M = 2`` in octant 0 from (0, 0) the cells are (1, 0),
+(2, 1), (3, 1) and (4, 2).
+
+Marching and outcome
+--------------------
+
+A marcher reports a step count ``K`` and an outcome, *hit* or *max*:
+
+#. A start cell outside the window gives *max* with ``K = 0``, and no tile is
+   fetched.
+#. An occupied start cell gives *hit* with ``K = 0``.
+#. Step ``i`` (1 to ``N``) that leaves the window gives *max*.
+#. Step ``i`` that lands on an occupied cell gives *hit* with ``K = i``.
+#. ``N`` steps without a hit give *max* with ``K = N``.
+
+Every step takes one cycle. A step that leaves the held tile stalls the
+marcher until the next tile arrives.
+
+Scoring
+-------
+
+The scorer takes one beam a cycle. For a beam with measured range ``z``,
+secant ``sec`` and outcome ``(K, hit or max)`` under a configuration bank:
+
+Expected range
+~~~~~~~~~~~~~~
+
+::
+
+   zexp = min((K * sec + 512) >> 10, 65535)   for a hit
+   zexp = RANGE_MAX                             for max
+
+Both are in Q12.4 cells.
+
+Terms
+~~~~~
+
+::
+
+   d      = z - zexp                              signed 17 bits
+   a      = min(|d|, 65535)                       Q12.4
+   sq     = min((a * a) >> 4, 65535)              Q12.4 square cells
+   t_hit  = min((sq * K_HIT) >> 8, 8191)          Q5.8
+   t_sh   = min((z * LAMBDA_SHORT) >> 12, 8191)   Q5.8
+   T_hit   = W_HIT * exp2n(t_hit)                 Q1.31
+   T_short = z < zexp ? W_SHORT * exp2n(t_sh) : 0 Q1.31
+   T_max   = z >= RANGE_MAX ? W_MAX << 15 : 0     Q1.31
+   T_rand  = W_RAND << 15                         Q1.31
+   p       = T_hit + T_short + T_max + T_rand     33 bits, Q2.31
+
+``exp2n(t)`` is 2\ :sup:`-t` in Q1.15 for ``t`` in Q5.8. With ``n = t[12:8]``,
+``s = t[7:5]`` and ``u = t[4:0]``:
+
+::
+
+   m       = EB[s] - ((ES[s] * u) >> 5)
+   exp2n   = m >> n
+
+``log2fx(p)`` is log\ :sub:`2`\ (p / 2\ :sup:`31`) in signed Q16.16. For
+``p = 0`` it is ``0xFFE00000`` (minus 32). Otherwise, with ``k`` the position
+of the leading one of ``p`` (0 to 32), ``f = ((p << 16) >> k) & 0xFFFF`` (the
+16 bits that follow the leading one, with zeros shifted in where ``k < 16``),
+``s = f[15:13]`` and ``u = f[12:0]``:
+
+::
+
+   lg      = LB[s] + ((LS[s] * u) >> 13)
+   log2fx  = ((k - 31) << 16) + lg
+
+The beam's log-likelihood is ``log2fx(p)``. It is added into the particle's
+32-bit accumulator, which wraps.
+
+Segment tables
+~~~~~~~~~~~~~~
+
+Each table has eight segments. ``EB`` is ``round(32768 * 2^(-s/8))`` and
+``LB`` is ``round(65536 * log2(1 + s/8))``; each slope is the difference to
+the next segment's base.
+
+.. list-table::
+   :header-rows: 1
+
+   * - s
+     - EB
+     - ES
+     - LB
+     - LS
+   * - 0
+     - 32768
+     - 2720
+     - 0
+     - 11136
+   * - 1
+     - 30048
+     - 2494
+     - 11136
+     - 9962
+   * - 2
+     - 27554
+     - 2286
+     - 21098
+     - 9011
+   * - 3
+     - 25268
+     - 2098
+     - 30109
+     - 8227
+   * - 4
+     - 23170
+     - 1923
+     - 38336
+     - 7568
+   * - 5
+     - 21247
+     - 1763
+     - 45904
+     - 7007
+   * - 6
+     - 19484
+     - 1617
+     - 52911
+     - 6523
+   * - 7
+     - 17867
+     - 1483
+     - 59434
+     - 6102
+
+The largest error of ``exp2n`` against 2\ :sup:`-t` is 0.1% and that of ``lg``
+0.0025 in log\ :sub:`2` units, far below the model's own error.
+
+Particles, scans and configuration
+----------------------------------
+
+Contexts
+~~~~~~~~
+
+Four contexts hold particles in flight. A context is taken when its pose
+starts and given back when its score transfers. It records the pose, the scan
+buffer and the configuration bank in force when the pose started, so that a
+later scan hand-over or commit does not reach it. Scores leave in the order in
+which the poses arrived.
+
+A pose starts when all of these hold: a context is free, the core holds a
+configuration, no trig-table write waits, no barrier tile write waits for it,
+and, for a pose with its new-scan bit, a completed scan waits in the back
+buffer.
+
+Scan buffers
+~~~~~~~~~~~~
+
+Two 256 x 64 buffers hold a scan each, two beams a word. One is the front
+buffer, which poses use; the other is the back buffer, which the range port
+fills. After reset the front buffer holds an empty scan, so that a particle
+started on it scores 0 without casting a beam, and the back buffer is empty.
+A scan ends at the first beam whose end mark is set, or at beam 511. A pose
+with its new-scan bit swaps the two buffers when the back buffer holds a
+completed scan, and waits otherwise.
+
+Configuration banks
+~~~~~~~~~~~~~~~~~~~
+
+The core keeps two banks of the configuration registers (``ORIGIN_X`` to
+``W_RAND``). A commit on the ring is written into the bank that is not
+current, once no particle in flight uses that bank, and that bank then becomes
+current. Particles that start afterwards use it. The ring's busy bit stays set
+until the bank is current, so software that waits for busy to clear after a
+commit knows that every later pose is scored with the new configuration.
+
+Moving the window needs a drain: stop sending poses, wait for every score,
+write the tiles, commit the new origin, wait for busy to clear, and resume.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Kind
+     - Figure
+   * - ``clk``
+     - core clock
+     - 1.0 ns in ``func``, 10 ns in ``shift``
+   * - ``ring_clk``
+     - register-ring clock, asynchronous to ``clk``
+     - 10 ns in both modes
+   * - ``rst_n``
+     - core reset, active low
+     - sampled by a two-flop synchronizer on ``clk``
+   * - ``ring_rst_n``
+     - ring reset, active low
+     - sampled by a two-flop synchronizer on ``ring_clk``
+   * - ``func``
+     - functional mode
+     - ``scan_en`` = 0, ``test_mode`` = 0
+   * - ``shift``
+     - scan shift mode
+     - ``scan_en`` = 1, ``test_mode`` = 1
+
+Both resets are synchronized on assertion and on release, so that every
+register, ready output and SRAM control changes on a clock edge of its own
+domain. Every flip-flop outside the synchronizers has a synchronous reset or
+none, since no ASAP7 scan flop has an asynchronous reset. Each clock gate's
+enable is ORed with its domain's reset, so that gated registers see clock
+edges while the reset is held.
+
+A reset must be held for at least 80 ns (8 ``ring_clk`` periods). The
+synchronizer adds two cycles of its clock to each edge, the longest internal
+clear takes one more, and the toggle handshakes between the domains take at
+most 3 ``ring_clk`` periods to settle, so 8 periods leave a margin of 3.
+
+A reset of one domain leaves the other running. The outcome of each reset is
+given in the interface specification.
+
+Micro-architecture
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Function
+   * - ``rce``
+     - top: ports, reset synchronizers, clock gates, units; parameter
+       ``MARCHERS``
+   * - ``rce_pose_in``
+     - pose skid buffer, start conditions, context table
+   * - ``rce_range_buffer``
+     - range port, the two scan buffers, hand-over at a new-scan pose
+   * - ``rce_beam_setup``
+     - beam words, direction, trig read, endpoint, Bresenham parameters,
+       launch to a free marcher
+   * - ``rce_marcher``
+     - one held tile, one cell a cycle, tile fetch, outcome
+   * - ``rce_bank_xbar``
+     - per-bank round-robin arbiters, bank input and output registers,
+       128-bit return path to each marcher
+   * - ``rce_grid_banks``
+     - the eight bank wrappers, tile-write port and barrier ordering
+   * - ``rce_scorer``
+     - the scoring pipeline, one beam a cycle
+   * - ``rce_score_out``
+     - per-context accumulators and the in-order score port
+   * - ``rce_ring_node``
+     - ring framing and registers on ``ring_clk``
+   * - ``rce_config_sync``
+     - configuration and trig transfers into ``clk``, the two banks
+   * - ``rce_sync``, ``rce_reset_sync``, ``rce_clock_gate``,
+       ``rce_sram_256x128``, ``rce_sram_256x64``
+     - wrappers for synchronizers, reset synchronizers, the ICG cell and the
+       SRAM macros
+
+Tile fetch
+~~~~~~~~~~
+
+A fetch takes four stall cycles without contention: the request is registered
+in the marcher, arbitration writes the bank's registered inputs, the bank
+reads into its output register, and the return multiplexer writes the
+marcher's tile register. The requirement bounds it at 5. A bank serves one
+access a cycle. Its arbiter rotates priority among the marchers and the tile
+writer, so a requester waits at most ``MARCHERS`` grants.
+
+Throughput
+~~~~~~~~~~
+
+A 60-beam particle of 64 cells a beam is 3,840 steps. Over 0 to 45 degrees a
+64-cell beam crosses about 8.65 tile edges on average, so with its start tile
+it makes about 9.65 fetches, which add about 39 stall cycles to its 64 steps.
+A marcher then runs at about 0.62 steps a cycle, and eight marchers score such
+a particle in about 860 cycles on an idle engine, against the requirement of
+under 1,000. Six marchers would take about 1,050, so ``MARCHERS`` is 7 to 10.
+
+Floorplan
+---------
+
+The outline is a rectangle at 1.4 : 1 (width to height) with 56% starting
+utilization, counted as standard cells and macros over the core area. The
+eleven macros take 13,343 um\ :sup:`2`.
+
+The macros stand in one row along the north edge, flush with it. From west to
+east: the two range buffers stacked as one column (R180, pins east), a 10 um
+pin channel, then the eight grid banks as four facing pairs. In each pair the
+west bank is R180 and the east bank MX, so both pin edges face a shared 10 um
+channel, and their clock and control pins sit at the channel's south mouth.
+The trig table stands on the west edge under the range column (R180, pins
+east), facing beam setup. Channels are placement blockages, and the channel
+mouths keep room for the SRAM inputs' hold buffers (about 50 ps at each pin).
+
+Logic fills the band to the south: pose input and beam setup on the west beside
+the three small macros, the marchers in a row under the banks, bank output
+registers and arbiters at the channel mouths, the scorer and score output in
+the south-west beside the score port, and the ring node in the south centre by
+its pins.
+
+Signals use M1 to M7. M8 and M9 carry power only. The grid has M1 and M2 rails,
+sparse M5 and M6 straps, an M8 and M9 mesh (1.6 um straps or wider over the
+macro row), and M5 straps over each macro's M4 supply pins. The static drop
+budget is 2% of the supply on each rail at SS, with 3 mW per 256 x 128 macro
+and 2 mW per 256 x 64 macro, fed at flip-chip bumps 50 um apart on each rail.
+
+The clock tree starts at ``clk`` on the west edge, with wires estimated on M5,
+and the SRAM clock pins hang on the register tree. Registers on port paths
+arrive within 30 ps of their mean.
+
+Scan
+----
+
+Full scan: 15 chains on ``clk`` and one on ``ring_clk``, balanced within 10%
+and stitched by location after global placement. Synchronizer and reset
+synchronizer flops are not scanned. Clock gates take ``test_mode`` on their
+test enable.
