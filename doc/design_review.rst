@@ -1,0 +1,135 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by working concrete cases
+through it: area and pin counts against the floorplan, timing budgets across
+the boundaries and corners, the clock and power plans, and the design's own
+hazards. Each fault below came with a failing case. The table gives the fix
+that the specification now carries and the test or run that covers it.
+
+Entries P1 to P9 come from the first review of the plan, entries S1 to S5
+from a second review of the plan and the requirements.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - A marcher's clock gate is enabled by its busy flag, which resets to 0,
+       so its gated registers get no edge while reset is held and keep their
+       power-up values. A stale result-valid then scores a random count.
+     - high
+     - Each clock gate's enable is ORed with its domain's reset.
+     - bench run ``both_reset``; ``gatesim`` from random starts
+   * - P2
+     - Scan k+1 loads and swaps while poses of scan k still arrive, and scan
+       k+2 then overwrites the buffer that four particles still read.
+     - high
+     - A new-scan bit in the pose takes the completed scan; ``range_ready`` is
+       low while the back buffer holds an untaken scan or is still read; each
+       context records its buffer.
+     - bench run ``scans``
+   * - P3
+     - After a reset of one domain alone the configuration depends on how many
+       writes came before it, because a toggle carries changes and not state.
+       A ring word that arrives while the core is in reset is lost.
+     - medium
+     - A full transfer of the committed set after a core reset, and a
+       ring-readable core-ready bit.
+     - bench runs ``core_reset``, ``ring_reset``, ``both_reset``
+   * - P4
+     - A configuration change lands inside particles in flight: beams of one
+       particle are scored under two sets, multi-word fields change
+       piecemeal, and a trig load changes entries between beams.
+     - medium
+     - Commit register, two core-side banks recorded per context, trig writes
+       applied only with no particle in flight.
+     - bench run ``commit``
+   * - P5
+     - The start cell is never tested, so a pose inside a one-cell wall steps
+       to the free cell beyond and scores as free space.
+     - medium
+     - The marcher tests its start cell when the first tile arrives. A start
+       outside the window is a maximum-range reading.
+     - bench run ``edges``
+   * - P6
+     - Six marchers miss the 1,000-cycle particle target (about 1,050
+       cycles), and the throughput estimate used 8 fetches a beam where
+       about 9.65 is right.
+     - low
+     - ``MARCHERS`` is 7 to 10; the estimates are about 0.62 steps a cycle
+       and 860 cycles a particle.
+     - bench run ``workload`` (``particle_cycles``,
+       ``steps_per_marcher_cycle``)
+   * - P7
+     - With the banks' pins facing away from the logic, the clock and control
+       pins lie 86 um from any legal cell, so the clock leaf slew is 80 to
+       130 ps against a limit of 60 ps, and the late SRAM clock adds hold
+       buffers.
+     - high
+     - Facing pairs (west bank R180, east bank MX), range column and trig
+       table R180, so that clock and control pins sit at the channel mouths.
+     - floorplan check (macro orientation); clock slew in the full sign-off
+       run
+   * - P8
+     - At 70% density in the multipliers, the kit update's replacement of
+       full and half adders grows them 1.5 to 1.7 times, to 105 to 118%
+       local density, with no room to legalize.
+     - medium
+     - Placement padding of about 18 sites on each full adder and 6 on each
+       half adder in the base placement.
+     - floorplan check (padding present); the ECO's legalization report
+   * - P9
+     - The 2% IR budget has no margin: with one feed point a bump the macro
+       row alone reaches about 3.0%.
+     - medium
+     - Each bump is modelled as its 16 um pad on the M9 straps beneath it,
+       with wide M8 and M9 straps over the macro row.
+     - IR estimate on the placed database; ``ir`` in the full sign-off run
+   * - S1
+     - The SoC cannot tell when a commit has taken effect. After a window
+       move it resumes poses while the commit still crosses the ring and the
+       synchronizers, and a pose starts with the old origin on the new tiles.
+     - medium
+     - The busy bit stays set until the new bank is current; the window-move
+       sequence waits for busy to clear before sending poses.
+     - bench run ``commit`` (poses sent in the cycle after busy clears)
+   * - S2
+     - A commit or trig write that waits for particles to drain is
+       overwritten by the next one, since the ring has no back-pressure and
+       the core copies registers that are still changing.
+     - medium
+     - Commits and trig writes are copied into held registers that stay
+       stable until the core acknowledges; a write while busy is refused and
+       sets the refused bit.
+     - bench run ``commit``
+   * - S3
+     - A pose that transfers in the first cycle after a core reset starts
+       before the configuration has been resent, with no valid origin or
+       coefficients.
+     - medium
+     - After a core reset no pose starts until the resent set has been
+       written into a bank.
+     - bench run ``core_reset``
+   * - S4
+     - An asynchronous reset assertion reaches synchronous logic, the ready
+       outputs and the SRAM controls untimed: a ready output falls between
+       clock edges, and a tile write can clear some address bits while its
+       write enable stays set.
+     - medium
+     - Both resets are synchronized on assertion as well as release.
+     - ``crossings`` (reset scheme) in the full sign-off run; bench runs
+       ``core_reset`` and ``ring_reset`` (ready falls on a clock edge)
+   * - S5
+     - The transfer after a reset makes uncommitted staged values, or the
+       ring's reset values, live in the core.
+     - medium
+     - The ring resends only its committed set, which a has-configuration
+       bit marks; after a ring reset nothing is sent until the next commit,
+       and the core's banks stay unchanged.
+     - bench runs ``core_reset`` and ``ring_reset``
