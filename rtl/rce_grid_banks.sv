@@ -1,0 +1,147 @@
+// Grid banks and tile-write port
+
+module rce_grid_banks (
+  input  logic                clk,
+  input  logic                reset,
+  input  logic                tile_valid,
+  input  logic [139:0]        tile_data,
+  output logic                tile_ready,
+  input  logic                pose_transfer,
+  input  logic                pose_start,
+  input  logic                all_scored,
+  output logic                barrier_block,
+  output logic                write_req,
+  output logic [2:0]          write_bank,
+  output logic [7:0]          write_addr,
+  output logic [127:0]        write_data,
+  input  logic                write_grant,
+  input  logic [7:0]          bank_ce,
+  input  logic [7:0]          bank_we,
+  input  logic [7:0][7:0]     bank_addr,
+  input  logic [127:0]        bank_wdata,
+  output logic [7:0][127:0]   bank_rdata
+);
+
+  // Bank macros
+  for (genvar i = 0; i < 8; i++) begin : g_bank
+    rce_sram_256x128 u_sram (
+      .clk   (clk),
+      .ce    (bank_ce[i]),
+      .we    (bank_we[i]),
+      .addr  (bank_addr[i]),
+      .wdata (bank_wdata),
+      .rdata (bank_rdata[i])
+    );
+  end
+
+  // Count poses
+  // The counts wrap. They stay correct while fewer than eight poses are
+  // transferred but not yet started.
+  logic [2:0] poses_transferred;
+  logic [2:0] poses_started;
+  logic [2:0] transferred_next;
+
+  assign transferred_next = poses_transferred + 3'(pose_transfer);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      poses_transferred <= '0;
+      poses_started <= '0;
+    end else begin
+      poses_transferred <= transferred_next;
+      poses_started <= poses_started + 3'(pose_start);
+    end
+  end
+
+  // Decode the tile index
+  logic [4:0] tile_x;
+  logic [5:0] tile_y;
+  logic [2:0] tile_bank;
+  logic [7:0] tile_address;
+
+  assign tile_x = tile_data[132:128];
+  assign tile_y = tile_data[138:133];
+  assign tile_bank = tile_x[2:0] + {tile_y[1:0], 1'b0} + tile_y[2:0];
+  assign tile_address = {tile_y, tile_x[4:3]};
+
+  // Two-word tile buffer
+  logic              push;
+  logic              pop;
+  logic              write_slot;
+  logic              read_slot;
+  logic [1:0]        slot_valid;
+  logic [1:0]        slot_valid_next;
+  logic [1:0]        slot_barrier;
+  logic [1:0][2:0]   slot_bank;
+  logic [1:0][7:0]   slot_address;
+  logic [1:0][2:0]   slot_snapshot;
+  logic [1:0][127:0] slot_data;
+
+  assign push = tile_valid & tile_ready;
+  assign pop = write_grant;
+
+  always_comb begin
+    slot_valid_next = slot_valid;
+    if (push) begin
+      slot_valid_next[write_slot] = 1'b1;
+    end
+    if (pop) begin
+      slot_valid_next[read_slot] = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      slot_valid <= '0;
+      write_slot <= 1'b0;
+      read_slot <= 1'b0;
+      tile_ready <= 1'b0;
+    end else begin
+      slot_valid <= slot_valid_next;
+      write_slot <= write_slot ^ push;
+      read_slot <= read_slot ^ pop;
+      tile_ready <= slot_valid_next != 2'b11;
+    end
+  end
+
+  // Store a word with the count of poses transferred up to its own cycle
+  always_ff @(posedge clk) begin
+    if (push) begin
+      slot_barrier[write_slot] <= tile_data[139];
+      slot_bank[write_slot] <= tile_bank;
+      slot_address[write_slot] <= tile_address;
+      slot_snapshot[write_slot] <= transferred_next;
+      slot_data[write_slot] <= tile_data[127:0];
+    end
+  end
+
+  // Hold back poses behind a buffered barrier
+  always_comb begin
+    barrier_block = 1'b0;
+    for (int i = 0; i < 2; i++) begin
+      barrier_block = barrier_block
+                    | (slot_valid[i] & slot_barrier[i] & (slot_snapshot[i] == poses_started));
+    end
+  end
+
+  // Release a barrier word once its earlier poses are scored
+  // The release is registered to keep all_scored off the arbitration path.
+  // It stays true while the word waits, because no pose can start then.
+  logic barrier_released;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      barrier_released <= 1'b0;
+    end else begin
+      barrier_released <= slot_valid[read_slot] & ~pop & all_scored
+                        & (slot_snapshot[read_slot] == poses_started);
+    end
+  end
+
+  // Request the head word's bank
+  assign write_req = slot_valid[read_slot] & (~slot_barrier[read_slot] | barrier_released);
+  assign write_bank = slot_bank[read_slot];
+  assign write_addr = slot_address[read_slot];
+  assign write_data = slot_data[read_slot];
+
+endmodule
