@@ -39,8 +39,9 @@ from a second review of the plan and the requirements.
        writes came before it, because a toggle carries changes and not state.
        A ring word that arrives while the core is in reset is lost.
      - medium
-     - A full transfer of the committed set after a core reset, and a
-       ring-readable core-ready bit.
+     - Requests and acknowledges cross as levels (a four-phase handshake),
+       the committed set is resent after a core reset, and a ring-readable
+       core-ready bit shows when the core holds a configuration.
      - bench runs ``core_reset``, ``ring_reset``, ``both_reset``
    * - P4
      - A configuration change lands inside particles in flight: beams of one
@@ -129,7 +130,8 @@ from a second review of the plan and the requirements.
      - The transfer after a reset makes uncommitted staged values, or the
        ring's reset values, live in the core.
      - medium
-     - The ring resends only its committed set, which a has-configuration
-       bit marks; after a ring reset nothing is sent until the next commit,
-       and the core's banks stay unchanged.
+     - The ring resends only its committed set, and only once a commit has
+       been accepted since its own reset. A ring reset drops the request, so
+       nothing is sent until the next commit and the core's banks stay
+       unchanged.
      - bench runs ``core_reset`` and ``ring_reset``

@@ -436,9 +436,18 @@ enable is ORed with its domain's reset, so that gated registers see clock
 edges while the reset is held.
 
 A reset must be held for at least 80 ns (8 ``ring_clk`` periods). The
-synchronizer adds two cycles of its clock to each edge, the longest internal
-clear takes one more, and the toggle handshakes between the domains take at
-most 3 ``ring_clk`` periods to settle, so 8 periods leave a margin of 3.
+synchronizer adds two cycles of its clock to each edge and the longest internal
+clear takes one more, which is 3 ``ring_clk`` periods for the ring. A request
+or acknowledge level that the reset drops is seen in the other domain within
+3 ``ring_clk`` periods, so 8 periods leave a margin of 2.
+
+Configurations and trig writes cross from ``ring_clk`` to ``clk`` by a
+four-phase handshake. The ring raises a request level and holds its data
+unchanged, the core samples the data only once the synchronized request is
+high and then raises its acknowledge, and the ring lowers the request when it
+sees the acknowledge. Levels, unlike toggles, keep their meaning when one side
+is reset alone: a request that is pending during a core reset is applied after
+the release, and a ring reset simply drops the request.
 
 A reset of one domain leaves the other running. The outcome of each reset is
 given in the interface specification.
