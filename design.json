@@ -37,9 +37,9 @@
       "+test=workload",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=core_reset +seed=3",
-      "+test=ring_reset +seed=4",
-      "+test=both_reset +seed=5",
+      "+test=core_reset +seed=3 +verilator+rand+reset+2",
+      "+test=ring_reset +seed=4 +verilator+rand+reset+2",
+      "+test=both_reset +seed=5 +verilator+rand+reset+2",
       "+test=scans +seed=6",
       "+test=commit +seed=7",
       "+test=edges +seed=8",
