@@ -22,11 +22,11 @@ module rce_bank_xbar #(
   input  logic [7:0][127:0]          bank_rdata
 );
 
-  // The tile writer is the last requester of every bank
+  // Rank the tile writer after the marchers
   localparam int REQUESTERS = MARCHERS + 1;
   localparam int WRITER = MARCHERS;
 
-  // Fetches in flight
+  // Track fetches in flight
   // A granted fetch returns exactly three cycles later: bank inputs, bank
   // read, bank output register. Its marcher asks no other bank meanwhile.
   logic [MARCHERS-1:0] granted;
@@ -48,41 +48,47 @@ module rce_bank_xbar #(
     end
   end
 
-  // Sort requests by bank
-  logic [7:0][REQUESTERS-1:0] request;
-  logic [7:0][REQUESTERS-1:0] grant;
-
-  always_comb begin
-    for (int b = 0; b < 8; b++) begin
-      for (int m = 0; m < MARCHERS; m++) begin
-        request[b][m] = fetch_req[m] & ~in_flight[m] & (fetch_bank[m] == 3'(b));
-      end
-      request[b][WRITER] = write_req & (write_bank == 3'(b));
-    end
-  end
-
   // Arbitrate each bank
-  logic [7:0] read_returning;
-  logic [7:0][127:0] bank_out;
+  logic [REQUESTERS-1:0][7:0] grant_by_requester;
+  logic [MARCHERS*8-1:0]      requester_addr;
+  logic [1023:0]              bank_out;
+  logic [7:0]                 read_returning;
+
+  assign requester_addr = fetch_addr;
 
   for (genvar b = 0; b < 8; b++) begin : g_arbiter
+    logic [REQUESTERS-1:0] bank_request;
+    logic [REQUESTERS-1:0] bank_grant;
     logic [REQUESTERS-1:0] last_grant;
     logic [REQUESTERS-1:0] after_last;
     logic [REQUESTERS-1:0] preferred;
     logic [7:0]            address;
 
+    // Sort requests by bank
+    for (genvar m = 0; m < MARCHERS; m++) begin : g_request
+      assign bank_request[m] = fetch_req[m] & ~in_flight[m] & (fetch_bank[m] == 3'(b));
+    end
+    assign bank_request[WRITER] = write_req & (write_bank == 3'(b));
+
     // Rotate priority to the requesters after the last one granted
     assign after_last = ~(last_grant | (last_grant - 1'b1));
+    assign preferred = bank_request & after_last;
+    assign bank_grant = preferred != '0 ? preferred & (~preferred + 1'b1)
+                                        : bank_request & (~bank_request + 1'b1);
 
-    assign preferred = request[b] & after_last;
-    assign grant[b] = preferred != '0 ? preferred & (~preferred + 1'b1)
-                                      : request[b] & (~request[b] + 1'b1);
+    for (genvar r = 0; r < REQUESTERS; r++) begin : g_grant
+      assign grant_by_requester[r][b] = bank_grant[r];
+    end
 
     // Select the granted address
+    logic [7:0] writer_address;
+
+    assign writer_address = write_addr & {8{bank_grant[WRITER]}};
+
     always_comb begin
-      address = write_addr & {8{grant[b][WRITER]}};
+      address = writer_address;
       for (int m = 0; m < MARCHERS; m++) begin
-        address = address | (fetch_addr[m] & {8{grant[b][m]}});
+        address = address | (requester_addr[m*8 +: 8] & {8{bank_grant[m]}});
       end
     end
 
@@ -93,11 +99,11 @@ module rce_bank_xbar #(
         bank_we[b] <= 1'b0;
         read_returning[b] <= 1'b0;
       end else begin
-        if (request[b] != '0) begin
-          last_grant <= grant[b];
+        if (bank_request != '0) begin
+          last_grant <= bank_grant;
         end
-        bank_ce[b] <= request[b] != '0;
-        bank_we[b] <= grant[b][WRITER];
+        bank_ce[b] <= bank_request != '0;
+        bank_we[b] <= bank_grant[WRITER];
         read_returning[b] <= bank_ce[b] & ~bank_we[b];
       end
     end
@@ -106,20 +112,17 @@ module rce_bank_xbar #(
     always_ff @(posedge clk) begin
       bank_addr[b] <= address;
       if (read_returning[b]) begin
-        bank_out[b] <= bank_rdata[b];
+        bank_out[b*128 +: 128] <= bank_rdata[b];
       end
     end
   end
 
-  // Collect grants per requester
-  always_comb begin
-    granted = '0;
-    write_grant = 1'b0;
-    for (int b = 0; b < 8; b++) begin
-      granted = granted | grant[b][MARCHERS-1:0];
-      write_grant = write_grant | grant[b][WRITER];
-    end
+  // Collect the grants of each requester
+  for (genvar m = 0; m < MARCHERS; m++) begin : g_granted
+    assign granted[m] = grant_by_requester[m] != '0;
   end
+
+  assign write_grant = grant_by_requester[WRITER] != '0;
 
   // Share one write-data register
   // It loads every cycle, because only a granted write reaches a bank.
@@ -130,23 +133,22 @@ module rce_bank_xbar #(
   // Return each fetch to its marcher
   // The select is one-hot and zero between fills, so the return wires only
   // toggle for a fill.
-  logic [MARCHERS-1:0][7:0] fill_select;
+  for (genvar m = 0; m < MARCHERS; m++) begin : g_return
+    logic [7:0]   fill_select;
+    logic [127:0] returned;
 
-  always_ff @(posedge clk) begin
-    for (int m = 0; m < MARCHERS; m++) begin
+    always_ff @(posedge clk) begin
+      fill_select <= {7'd0, reading[m]} << fetch_bank[m];
+    end
+
+    always_comb begin
+      returned = '0;
       for (int b = 0; b < 8; b++) begin
-        fill_select[m][b] <= reading[m] & (fetch_bank[m] == 3'(b));
+        returned = returned | (bank_out[b*128 +: 128] & {128{fill_select[b]}});
       end
     end
-  end
 
-  always_comb begin
-    for (int m = 0; m < MARCHERS; m++) begin
-      fill_data[m] = '0;
-      for (int b = 0; b < 8; b++) begin
-        fill_data[m] = fill_data[m] | (bank_out[b] & {128{fill_select[m][b]}});
-      end
-    end
+    assign fill_data[m] = returned;
   end
 
 endmodule

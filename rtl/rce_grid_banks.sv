@@ -22,7 +22,7 @@ module rce_grid_banks (
   output logic [7:0][127:0]   bank_rdata
 );
 
-  // Bank macros
+  // Place the bank macros
   for (genvar i = 0; i < 8; i++) begin : g_bank
     rce_sram_256x128 u_sram (
       .clk   (clk),
@@ -64,18 +64,18 @@ module rce_grid_banks (
   assign tile_bank = tile_x[2:0] + {tile_y[1:0], 1'b0} + tile_y[2:0];
   assign tile_address = {tile_y, tile_x[4:3]};
 
-  // Two-word tile buffer
+  // Buffer two tile words
   logic              push;
   logic              pop;
   logic              write_slot;
   logic              read_slot;
   logic [1:0]        slot_valid;
   logic [1:0]        slot_valid_next;
-  logic [1:0]        slot_barrier;
-  logic [1:0][2:0]   slot_bank;
-  logic [1:0][7:0]   slot_address;
-  logic [1:0][2:0]   slot_snapshot;
-  logic [1:0][127:0] slot_data;
+  logic              slot_barrier [2];
+  logic [2:0]        slot_bank [2];
+  logic [7:0]        slot_address [2];
+  logic [2:0]        slot_snapshot [2];
+  logic [127:0]      slot_data [2];
 
   assign push = tile_valid & tile_ready;
   assign pop = write_grant;

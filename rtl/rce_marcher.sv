@@ -19,14 +19,16 @@ module rce_marcher
   input  logic         result_ack
 );
 
-  // Bank and address of a tile
+  // Locate a tile's bank and address
   function automatic logic [10:0] tile_location(logic [4:0] tile_x, logic [5:0] tile_y);
     logic [2:0] bank;
     bank = tile_x[2:0] + {tile_y[1:0], 1'b0} + tile_y[2:0];
     return {bank, tile_y, tile_x[4:3]};
   endfunction
 
-  // Clock gates
+  // Gate the clocks
+  // The tile register has its own gate, which opens only for a fill, so it
+  // needs no load enable.
   logic busy_clock;
   logic busy_enable;
   logic tile_clock;
@@ -49,7 +51,7 @@ module rce_marcher
     .gated_clk   (tile_clock)
   );
 
-  // Beam registers
+  // Hold the beam
   // The cell under test is (x, y). Bit 9 of either coordinate marks a cell
   // one step outside the window. The error term is held as D - 1, so that
   // the minor step (D > 0) is its sign bit alone.
@@ -93,7 +95,7 @@ module rce_marcher
   assign next_y = y_moves ? y + {{9{y_neg}}, 1'b1} : y;
   assign next_error = error + (minor_step ? {difference, 1'b0} : {1'b0, slope, 1'b0});
 
-  // Check the next cell against the held tile
+  // Check the next cell against the window and the held tile
   logic x_crosses;
   logic y_crosses;
   logic leaves_tile;
@@ -192,13 +194,7 @@ module rce_marcher
     tile <= fill_data;
   end
 
-  assign result = '{
-    ctx:  ctx,
-    bank: config_bank,
-    hit:  hit,
-    k:    count,
-    z:    measured_range,
-    sec:  secant
-  };
+  // Pack the result in the field order of result_t
+  assign result = {ctx, config_bank, hit, count, measured_range, secant};
 
 endmodule
