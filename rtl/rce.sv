@@ -257,6 +257,7 @@ module rce
   ) u_bank_xbar (
     .clk         (clk),
     .reset       (reset),
+    .test_mode   (test_mode),
     .fetch_req   (fetch_req),
     .fetch_bank  (fetch_bank),
     .fetch_addr  (fetch_addr),

@@ -5,6 +5,7 @@ module rce_bank_xbar #(
 ) (
   input  logic                       clk,
   input  logic                       reset,
+  input  logic                       test_mode,
   input  logic [MARCHERS-1:0]        fetch_req,
   input  logic [MARCHERS-1:0][2:0]   fetch_bank,
   input  logic [MARCHERS-1:0][7:0]   fetch_addr,
@@ -108,13 +109,26 @@ module rce_bank_xbar #(
       end
     end
 
-    // Capture read data in the only cycle in which it is valid
     always_ff @(posedge clk) begin
       bank_addr[b] <= address;
-      if (read_returning[b]) begin
-        bank_out[b*128 +: 128] <= bank_rdata[b];
-      end
     end
+
+    // Capture read data in the only cycle in which it is valid
+    logic         output_clock;
+    logic [127:0] output_word;
+
+    rce_clock_gate u_output_gate (
+      .clk         (clk),
+      .enable      (read_returning[b] | reset),
+      .test_enable (test_mode),
+      .gated_clk   (output_clock)
+    );
+
+    always_ff @(posedge output_clock) begin
+      output_word <= bank_rdata[b];
+    end
+
+    assign bank_out[b*128 +: 128] = output_word;
   end
 
   // Collect the grants of each requester
