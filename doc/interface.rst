@@ -373,6 +373,33 @@ Where requests meet
    * - Ring write and read of one register
      - In frame order.
 
+Latency bounds
+--------------
+
+The order of events above is exact. Their timing is bounded by the figures
+below, which a testbench can hold the block to. Each counts ``clk`` cycles from
+the moment at which the stated conditions first hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Bound
+   * - a pose starts once its start conditions hold
+     - 100 cycles
+   * - a ring request (commit, resend or trig write) reaches the core's
+       banks or table once the core may apply it
+     - 40 cycles
+   * - a plain tile write lands in its bank
+     - 100 cycles
+   * - a barrier tile write lands once every earlier particle has scored
+     - 200 cycles
+   * - ``range_ready`` follows a change of its conditions
+     - 16 cycles
+
+Busy is low at every ring read in which no commit, resend or trig write is
+pending, so a STATUS read on an idle ring returns busy 0.
+
 Resets
 ------
 

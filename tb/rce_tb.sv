@@ -254,7 +254,7 @@ module rce_tb;
       map_now[t] = '0;
   end
 
-  // Helpers
+  // Random numbers and small utilities
   function automatic longint unsigned rand64();
     rng ^= rng << 13;
     rng ^= rng >> 7;
@@ -1110,7 +1110,7 @@ module rce_tb;
       fail($sformatf("%0d trig writes seen while loading the table", trig_writes.size()));
   endtask
 
-  // Traffic helpers
+  // Traffic routines
   function automatic logic [63:0] pose_word(config_t cfg, int x16, int y16, int heading,
                                             bit newscan);
     logic [15:0] x;
