@@ -46,12 +46,12 @@ module rce_range_buffer (
     end
   end
 
+  // Load the word register every cycle, since it is read only with
+  // word_valid. An enable here would put the port's valid on 64 loads.
   always_ff @(posedge clk) begin
-    if (range_transfer) begin
-      word_data <= range_data;
-      word_address <= load_address;
-      word_ends <= transfer_ends;
-    end
+    word_data <= range_data;
+    word_address <= load_address;
+    word_ends <= transfer_ends;
   end
 
   // Scan state

@@ -422,6 +422,30 @@ module rce_scorer
     stage9_fixed <= stage8_fixed;
   end
 
+  // Sum the slices of each term
+  logic        terms_valid;
+  logic [1:0]  terms_ctx;
+  logic [31:0] terms_hit;
+  logic [31:0] terms_short;
+  logic [16:0] terms_fixed;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      terms_valid <= 1'b0;
+    end else begin
+      terms_valid <= stage9_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    terms_ctx <= stage9_ctx;
+    terms_hit <= {12'd0, stage9_hit[0]} + {8'd0, stage9_hit[1], 4'd0}
+                 + {4'd0, stage9_hit[2], 8'd0} + {stage9_hit[3], 12'd0};
+    terms_short <= {12'd0, stage9_short[0]} + {8'd0, stage9_short[1], 4'd0}
+                   + {4'd0, stage9_short[2], 8'd0} + {stage9_short[3], 12'd0};
+    terms_fixed <= stage9_fixed;
+  end
+
   // Stage 10: sum p
   logic        stage10_valid;
   logic [1:0]  stage10_ctx;
@@ -431,17 +455,13 @@ module rce_scorer
     if (reset) begin
       stage10_valid <= 1'b0;
     end else begin
-      stage10_valid <= stage9_valid;
+      stage10_valid <= terms_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    stage10_ctx <= stage9_ctx;
-    stage10_p <= {13'd0, stage9_hit[0]} + {9'd0, stage9_hit[1], 4'd0}
-                 + {5'd0, stage9_hit[2], 8'd0} + {1'd0, stage9_hit[3], 12'd0}
-                 + {13'd0, stage9_short[0]} + {9'd0, stage9_short[1], 4'd0}
-                 + {5'd0, stage9_short[2], 8'd0} + {1'd0, stage9_short[3], 12'd0}
-                 + {1'b0, stage9_fixed, 15'd0};
+    stage10_ctx <= terms_ctx;
+    stage10_p <= {1'b0, terms_hit} + {1'b0, terms_short} + {1'b0, terms_fixed, 15'd0};
   end
 
   // Stage 11: normalize p and select the log segment
