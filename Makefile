@@ -1,0 +1,41 @@
+# Satinwood-RCE build
+
+FLOW_HOME ?= /opt/orfs/flow
+BUILD ?= $(CURDIR)/build/rce
+NUM_CORES ?= 4
+
+# The platform sets its own list, so this one goes on the command line
+DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(BUILD) NUM_CORES=$(NUM_CORES) 'DONT_USE_CELLS=$(DONT_USE_CELLS)'
+
+# Own scripts run in the flow's environment
+RUN = $(ORFS) run
+
+# Flow stages
+.PHONY: synth floorplan place cts route finish gds
+synth floorplan place cts route finish:
+	$(ORFS) $@
+
+gds: finish
+
+# Any other target of the flow, such as flow-clean_place or flow-do-cts
+flow-%:
+	$(ORFS) $*
+
+# Continuous integration: through global placement, then the checks
+.PHONY: ci-place check-place check-floorplan check-floorplan-flipped
+ci-place:
+	$(ORFS) 3_3_place_gp
+	$(MAKE) --no-print-directory check-place check-floorplan
+
+check-place:
+	$(RUN) RUN_SCRIPT=$(CURDIR)/scripts/check_place.tcl RUN_LOG_NAME_STEM=check_place_func CHECK_MODE=func
+	$(RUN) RUN_SCRIPT=$(CURDIR)/scripts/check_place.tcl RUN_LOG_NAME_STEM=check_place_shift CHECK_MODE=shift
+
+check-floorplan:
+	$(RUN) RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
+
+check-floorplan-flipped:
+	$(RUN) RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan_flipped.tcl RUN_LOG_NAME_STEM=check_floorplan_flipped
