@@ -39,3 +39,27 @@ check-floorplan:
 
 check-floorplan-flipped:
 	$(RUN) RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan_flipped.tcl RUN_LOG_NAME_STEM=check_floorplan_flipped
+
+# Testbench sign-off: bench, coverage and mutants on the RTL
+.PHONY: bench four-state four-state-fault
+SIGNOFF_BENCH_OUT ?= build/signoff-bench
+
+bench:
+	signoff run signoff/rce.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out $(SIGNOFF_BENCH_OUT)
+
+# Four-state reset simulation in Icarus
+FOUR_STATE_OUT ?= build/four_state
+
+four-state:
+	scripts/four_state.sh --out $(FOUR_STATE_OUT)
+
+# The broken copy must fail by the simulation's own verdict, which is exit status 1
+four-state-fault:
+	@scripts/four_state.sh --out $(FOUR_STATE_OUT)_fault --fault tests/faults/score_valid_reset.patch; \
+	status=$$?; \
+	if [ $$status -eq 1 ]; then \
+	  echo "four-state-fault: the broken copy failed, as it must"; \
+	else \
+	  echo "four-state-fault: the broken copy gave exit status $$status instead of a FAIL"; \
+	  exit 1; \
+	fi

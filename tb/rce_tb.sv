@@ -155,6 +155,7 @@ module rce_tb;
     logic valid;
     logic [15:0] data;
     logic refuse;
+    logic unsure;
   } ring_item_t;
 
   // Run state
@@ -211,6 +212,7 @@ module rce_tb;
   // Register ring
   ring_item_t ring_tx [$];
   logic ring_in_refuse = 1'b0;
+  logic ring_in_unsure = 1'b0;
   int ring_gap_pct = 0;
   logic [15:0] ring_results [$];
   logic [15:0] shadow [256];
@@ -218,6 +220,9 @@ module rce_tb;
   bit shadow_refused = 1'b0;
   bit shadow_data3_unknown = 1'b0;
   bit busy_known_low = 1'b0;
+  bit commit_unsure = 1'b0;
+  logic [15:0] unsure_set [9];
+  longint unsure_cycle = 0;
   bit ready_known_high = 1'b0;
   longint ring_cycle = 0;
 
@@ -369,10 +374,12 @@ module rce_tb;
       ring_in_valid <= item.valid;
       ring_in_data <= item.valid ? item.data : 16'(rand64());
       ring_in_refuse <= item.refuse;
+      ring_in_unsure <= item.unsure;
     end else begin
       ring_in_valid <= 1'b0;
       ring_in_data <= 16'(rand64());
       ring_in_refuse <= 1'b0;
+      ring_in_unsure <= 1'b0;
     end
   end
 
@@ -857,7 +864,10 @@ module rce_tb;
   // Read bits that depend on timing or that the specification leaves open
   function automatic logic [15:0] shadow_mask(logic [7:0] address);
     if (address == REG_STATUS)
-      return {14'h3FFF, busy_known_low, ready_known_high};
+      return {12'hFFF, !commit_unsure, shadow_committed || !commit_unsure, busy_known_low,
+              ready_known_high};
+    if (commit_unsure && address >= REG_COMMITTED && address <= REG_COMMITTED + 8)
+      return 16'h0000;
     if (address == REG_COMMIT)
       return 16'h0000;
     if (address == REG_TRIG_INDEX)
@@ -872,11 +882,17 @@ module rce_tb;
             shadow[base + 5], shadow[base + 6], shadow[base + 7], shadow[base + 8]};
   endfunction
 
-  function automatic void shadow_write(logic [7:0] address, logic [15:0] data, logic refuse);
+  function automatic void shadow_write(logic [7:0] address, logic [15:0] data, logic refuse,
+                                      logic unsure);
     if (address == REG_STATUS) begin
       shadow_refused = 1'b0;
     end else if (address == REG_COMMIT) begin
-      if (refuse) begin
+      if (unsure) begin
+        commit_unsure = 1'b1;
+        unsure_cycle = cycle;
+        for (int i = 0; i < 9; i++)
+          unsure_set[i] = shadow[REG_CONFIG + i];
+      end else if (refuse) begin
         shadow_refused = 1'b1;
       end else begin
         for (int i = 0; i < 9; i++)
@@ -911,7 +927,24 @@ module rce_tb;
     ring_expect_mask = mask;
   endfunction
 
-  function automatic void ring_word(logic [15:0] word, logic refuse);
+  // Settle a commit whose refusal the bench could not foretell, from the refused bit read after it
+  function automatic void settle_commit(bit refused);
+    commit_unsure = 1'b0;
+    if (refused) begin
+      shadow_refused = 1'b1;
+      return;
+    end
+    for (int i = 0; i < 9; i++)
+      shadow[REG_COMMITTED + i] = unsure_set[i];
+    shadow_committed = 1'b1;
+    busy_known_low = 1'b0;
+    commits.push_back('{cfg: {unsure_set[0], unsure_set[1], unsure_set[2], unsure_set[3],
+                              unsure_set[4], unsure_set[5], unsure_set[6], unsure_set[7],
+                              unsure_set[8]},
+                        issued: unsure_cycle, applied: NEVER, ended: NEVER, orphan: 1'b0});
+  endfunction
+
+  function automatic void ring_word(logic [15:0] word, logic refuse, logic unsure);
     logic [1:0] command;
     logic [5:0] hop;
     logic [7:0] address;
@@ -937,7 +970,7 @@ module rce_tb;
     if (command >= 2 || hop != 0) begin
       expect_ring(word, 16'hFFFF);
     end else if (command == 0) begin
-      shadow_write(address, word, refuse);
+      shadow_write(address, word, refuse, unsure);
     end else begin
       expect_ring(shadow_value(address), shadow_mask(address));
       ring_expect_result = 1'b1;
@@ -977,17 +1010,21 @@ module rce_tb;
     if (ignore)
       ring_have_header = 1'b0;
     else if (ring_in_valid)
-      ring_word(ring_in_data, ring_in_refuse);
+      ring_word(ring_in_data, ring_in_refuse, ring_in_unsure);
   end
 
   // Ring access
+  task automatic ring_idle(int cycles);
+    repeat (cycles)
+      ring_tx.push_back('{valid: 1'b0, data: 16'h0000, refuse: 1'b0, unsure: 1'b0});
+  endtask
+
   task automatic ring_frame(logic [1:0] command, logic [5:0] hop, logic [7:0] address,
-                            logic [15:0] data, bit refuse = 1'b0);
-    ring_tx.push_back('{valid: 1'b1, data: {command, hop, address}, refuse: 1'b0});
+                            logic [15:0] data, bit refuse = 1'b0, bit unsure = 1'b0);
+    ring_tx.push_back('{valid: 1'b1, data: {command, hop, address}, refuse: 1'b0, unsure: 1'b0});
     if (chance(ring_gap_pct))
-      repeat (urand(1, 3))
-        ring_tx.push_back('{valid: 1'b0, data: 16'h0000, refuse: 1'b0});
-    ring_tx.push_back('{valid: 1'b1, data: data, refuse: refuse});
+      ring_idle(urand(1, 3));
+    ring_tx.push_back('{valid: 1'b1, data: data, refuse: refuse, unsure: unsure});
   endtask
 
   task automatic ring_write(logic [7:0] address, logic [15:0] data, bit refuse = 1'b0);
@@ -1108,6 +1145,49 @@ module rce_tb;
     wait_idle(1'b0);
     if (trig_writes.size() != TRIG_ENTRIES)
       fail($sformatf("%0d trig writes seen while loading the table", trig_writes.size()));
+  endtask
+
+  // Land a second commit a given number of ring cycles after a commit or trig write.
+  // Near the cycle in which busy clears it may be accepted or refused, so the refused
+  // bit read straight after it settles which.
+  task automatic commit_after_release(bit after_trig, int offset);
+    config_t first;
+    config_t second;
+    logic [15:0] status;
+    logic [63:0] word;
+    int entry;
+    int saved_gap;
+    wait_idle(1'b1);
+    saved_gap = ring_gap_pct;
+    ring_gap_pct = 0;
+    first = current_cfg;
+    second = first;
+    second.w_rand = first.w_rand + 16'h0300;
+    ring_write(REG_STATUS, 16'h0000);
+
+    // Start the first request; its last data word sets the reference cycle
+    if (after_trig) begin
+      stage_config(second);
+      entry = urand(0, 255);
+      word = trig_word(entry);
+      word[63:48] = 16'(rand64());
+      write_trig(entry, word, 1'b0);
+      ring_idle(offset - 2);
+    end else begin
+      stage_config(first, 1'b1);
+      ring_write(REG_COMMIT, 16'(rand64()));
+      ring_write(REG_CONFIG + 8, second.w_rand);
+      staged_cfg = second;
+      ring_idle(offset - 4);
+    end
+
+    // Send the second commit and settle it
+    ring_frame(2'd0, 6'd0, REG_COMMIT, 16'(rand64()), 1'b0, 1'b1);
+    ring_read(REG_STATUS, status);
+    settle_commit(status[3]);
+    current_cfg = status[3] ? first : second;
+    ring_gap_pct = saved_gap;
+    wait_idle(1'b1);
   endtask
 
   // Traffic routines
@@ -1404,7 +1484,7 @@ module rce_tb;
     repeat (4)
       @(posedge ring_clk);
     repeat (2)
-      ring_tx.push_back('{valid: 1'b1, data: 16'(rand64()), refuse: 1'b0});
+      ring_tx.push_back('{valid: 1'b1, data: 16'(rand64()), refuse: 1'b0, unsure: 1'b0});
   endtask
 
   task automatic ring_reset_end();
@@ -1485,6 +1565,7 @@ module rce_tb;
     $display("rce_tb: committing the first configuration");
     commit_config(cfg);
     fill_map(per_mille);
+    expect_status(4'b0101, 4'b0111, "on an idle ring after bring-up");
   endtask
 
   task automatic set_backpressure(int pose_gap, int range_gap, int tile_gap, int ready_pct,
@@ -1500,6 +1581,7 @@ module rce_tb;
     wait_scores();
     repeat (50)
       @(posedge clk);
+    expect_status(4'b0001, 4'b0011, "on an idle ring at the end");
   endtask
 
   // Test: throughput workload
@@ -1715,6 +1797,7 @@ module rce_tb;
         ring_misc();
       end else begin
         wait_scores();
+        expect_status(4'b0001, 4'b0011, "on an idle ring between rounds");
       end
     end
     check_quiet_end();
@@ -1892,6 +1975,11 @@ module rce_tb;
     first = trig_writes.size();
     write_trig(entry, word, 1'b0);
     wait_trig_seen(first + 1);
+
+    // Restage the trig registers while the write is held, which must not change what lands
+    ring_write(REG_TRIG_INDEX, 16'(entry ^ 8'hFF));
+    for (int i = 0; i < 3; i++)
+      ring_write(REG_TRIG_DATA0 + 8'(i), ~word[16 * i +: 16]);
     repeat (SYNC_SLACK)
       @(posedge clk);
     for (int p = 0; p < 4; p++)
@@ -1941,6 +2029,18 @@ module rce_tb;
     ring_write(8'h21, 16'hFFFF);
     ring_write(8'h29, 16'hFFFF);
     ring_write(8'hFF, 16'hFFFF);
+
+    // Write and read back complementary patterns in the staged registers but TRIG_DATA3
+    for (int i = 0; i < 2; i++) begin
+      for (int address = REG_TRIG_INDEX; address < REG_TRIG_DATA3; address++) begin
+        ring_write(8'(address), i == 0 ? 16'h5AC3 : 16'hA53C);
+        ring_read(8'(address), value);
+      end
+      for (int address = REG_CONFIG; address <= REG_CONFIG + 8; address++) begin
+        ring_write(8'(address), i == 0 ? 16'hC35A : 16'h3CA5);
+        ring_read(8'(address), value);
+      end
+    end
     ring_write(REG_TRIG_INDEX, 16'h00A5);
     ring_write(REG_TRIG_DATA0, 16'h1357);
     ring_write(REG_TRIG_DATA0 + 1, 16'h2468);
@@ -1957,6 +2057,16 @@ module rce_tb;
     ring_gap_pct = 0;
     ring_drain();
     staged_cfg = shadow_config(REG_CONFIG);
+
+    // Second commits around the cycle in which busy clears
+    $display("rce_tb: commits as busy clears");
+    for (int k = 0; k < 8; k++) begin
+      commit_after_release(k % 2 == 1, 4 + k / 2);
+      for (int p = 0; p < 2; p++)
+        send_pose(pose_word(current_cfg, (240 + urand(0, 5)) * 16, (260 + urand(0, 5)) * 16,
+                            urand(0, 65535), 1'b0));
+      wait_scores();
+    end
 
     // Commits with traffic under back-pressure
     $display("rce_tb: commits under back-pressure");
@@ -2004,10 +2114,17 @@ module rce_tb;
     send_pose(pose_word(cfg, 512 * 16, 100 * 16, heading, 1'b0));
     send_pose({1'b0, 15'h7FFF, 16'(heading), 16'hFFFF, 16'hFFFF});
     send_pose({1'b0, 15'h0000, 16'(heading), cfg.origin_y - 16'h0001, cfg.origin_x});
+
+    // Offsets with one high bit alone, whose low bits point at the occupied cell (100, 100)
+    for (int bit_index = 13; bit_index < 16; bit_index++) begin
+      send_pose(pose_word(cfg, (1 << bit_index) + 100 * 16, 100 * 16, heading, 1'b0));
+      send_pose(pose_word(cfg, 100 * 16, (1 << bit_index) + 100 * 16, heading, 1'b0));
+    end
   endtask
 
   task automatic test_edges();
     config_t cfg;
+    config_t high;
     logic [31:0] beams [$];
     logic [31:0] tuned [$];
     logic [127:0] previous [TILE_COUNT];
@@ -2036,6 +2153,23 @@ module rce_tb;
     edge_poses(cfg, 0);
     edge_poses(cfg, 16'h1234);
     wait_scores();
+
+    // Start cells below a high origin, where the difference has its sign bit and cell 100 alone
+    $display("rce_tb: start cells below a high origin");
+    for (int axis = 0; axis < 2; axis++) begin
+      high = cfg;
+      if (axis == 0) begin
+        high.origin_x = 16'hF9D0;
+        commit_config(high);
+        send_pose({1'b0, 15'(rand64()), 16'h0000, high.origin_y + 16'h0640, 16'h0010});
+      end else begin
+        high.origin_y = 16'hF9D0;
+        commit_config(high);
+        send_pose({1'b0, 15'(rand64()), 16'h0000, 16'h0010, high.origin_x + 16'h0640});
+      end
+      wait_scores();
+    end
+    commit_config(cfg);
 
     // Ranges matched to the expected range, so that the hit term is large
     $display("rce_tb: measured ranges at the expected range");
@@ -2150,6 +2284,21 @@ module rce_tb;
       wait_scores();
     end
 
+    // Small K_HIT keeps the hit term alive out to range errors of 60 cells
+    $display("rce_tb: hit term over large range errors");
+    for (int k = 0; k < 2; k++) begin
+      cfg.k_hit = k == 0 ? 16'h0040 : 16'h0010;
+      commit_config(cfg);
+      reference = pose_word(cfg, 140 * 16 + 5 * k, 300 * 16 + 5, 16'h0800 + k * 16'h3000, 1'b1);
+      beams = {};
+      for (int b = 0; b < 96; b++)
+        beams.push_back(beam_word(urand(-9000, 9000) + (b % 2) * 16'h8000, 0));
+      sweep_ranges(cfg, reference, 19 + 2 * k, beams);
+      void'(queue_scan(beams));
+      send_pose(reference);
+      wait_scores();
+    end
+
     // Beams that leave the window east and north, with walls on the opposite edges
     $display("rce_tb: beams leaving the window");
     previous = map_now;
@@ -2172,6 +2321,70 @@ module rce_tb;
         send_pose(pose_word(cfg, urand(20, 490) * 16, urand(500, 511) * 16 + urand(0, 15),
                             16'h4000 + urand(-400, 400), 1'b0));
     check_quiet_end();
+  endtask
+
+  // Steps and tile fetches of one beam on an empty window
+  function automatic void march_cost(config_t cfg, logic [63:0] pose, logic [31:0] beam,
+                                     output int steps, output int fetches);
+    logic [63:0] words [TRIG_ENTRIES];
+    bit loaded [TRIG_ENTRIES];
+    int xs [$];
+    int ys [$];
+    int sx;
+    int sy;
+    int octant;
+    int index;
+    int m;
+    build_table(trig_writes.size(), words, loaded);
+    start_cell(cfg, pose[15:0], pose[31:16], sx, sy);
+    beam_direction(pose[47:32], beam[15:0], octant, index);
+    endpoint(cfg.range_max, words[index][15:0], words[index][31:16], steps, m);
+    bresenham_cells(sx, sy, octant, steps, m, xs, ys);
+    fetches = 1;
+    foreach (xs[i]) begin
+      if (tile_index(xs[i], ys[i]) != tile_index(sx, sy))
+        fetches++;
+      sx = xs[i];
+      sy = ys[i];
+    end
+  endfunction
+
+  // Time a particle of MARCHERS equal beams against one of one-cell beams on an idle engine.
+  // The longer one may add a cycle a step and, for each further fetch, five cycles and a
+  // wait of MARCHERS grants. The one-cell particle takes at least four cycles a fetch.
+  task automatic check_march_time(config_t cfg, int angle);
+    config_t short_cfg;
+    logic [31:0] beams [$];
+    logic [63:0] pose;
+    int first;
+    int steps [2];
+    int fetches [2];
+    longint took [2];
+    longint bound;
+    repeat (MARCHERS)
+      beams.push_back(beam_word(angle, urand(0, 16'h7FFF)));
+    void'(queue_scan(beams));
+    wait_range_sent();
+    repeat (20)
+      @(posedge clk);
+    short_cfg = cfg;
+    short_cfg.range_max = 16'd16;
+    for (int k = 0; k < 2; k++) begin
+      commit_config(k == 0 ? short_cfg : cfg);
+      pose = pose_word(current_cfg, 256 * 16, 256 * 16, 0, k == 0);
+      march_cost(current_cfg, pose, beams[0], steps[k], fetches[k]);
+      first = poses.size();
+      send_pose(pose);
+      wait_scores();
+      took[k] = poses[first].score - poses[first].transfer;
+    end
+    bound = took[0] + (steps[1] - steps[0]) + (5 + MARCHERS) * fetches[1] - 4 * fetches[0]
+            + MARCHERS;
+    $display("rce_tb: angle %h, %0d and %0d steps, %0d and %0d fetches, %0d and %0d cycles (bound %0d)",
+             16'(angle), steps[0], steps[1], fetches[0], fetches[1], took[0], took[1], bound);
+    if (took[1] > bound)
+      fail($sformatf("particle of %0d-step beams at angle %h took %0d cycles, more than %0d",
+                     steps[1], 16'(angle), took[1], bound));
   endtask
 
   // Test: barrier and plain tile writes
@@ -2294,6 +2507,12 @@ module rce_tb;
       wait_scores();
       wait_tiles_written();
     end
+
+    // Particle times against the marching figures, in four directions
+    $display("rce_tb: particle times against the marching figures");
+    set_backpressure(0, 0, 0, 100, 0);
+    for (int d = 0; d < 4; d++)
+      check_march_time(cfg, d * 16'h4000);
     check_quiet_end();
   endtask
 
@@ -2432,7 +2651,7 @@ module rce_tb;
 
     // A half frame before the reset must not shift the framing after it
     $display("rce_tb: ring reset after a header alone");
-    ring_tx.push_back('{valid: 1'b1, data: {2'b00, 6'd0, REG_CONFIG}, refuse: 1'b0});
+    ring_tx.push_back('{valid: 1'b1, data: {2'b00, 6'd0, REG_CONFIG}, refuse: 1'b0, unsure: 1'b0});
     ring_reset(RESET_NS);
     ring_read(REG_CONFIG, value);
     ring_read(REG_ID, value);
