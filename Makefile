@@ -63,3 +63,24 @@ four-state-fault:
 	  echo "four-state-fault: the broken copy gave exit status $$status instead of a FAIL"; \
 	  exit 1; \
 	fi
+
+# Placement figures: counts, utilization, SLVT share
+.PHONY: place-figures
+place-figures:
+	$(RUN) RUN_SCRIPT=$(CURDIR)/scripts/place_figures.tcl RUN_LOG_NAME_STEM=place_figures
+
+# The SLVT check must fail on a copy with most cells swapped to SLVT
+.PHONY: place-figures-fault
+place-figures-fault:
+	$(RUN) RUN_SCRIPT=$(CURDIR)/tests/faults/slvt_swap.tcl RUN_LOG_NAME_STEM=slvt_swap FAULT_ODB=$(BUILD)/slvt_fault.odb
+	@if $(MAKE) --no-print-directory place-figures CHECK_ODB=$(BUILD)/slvt_fault.odb; then \
+	  echo "place-figures-fault: the SLVT-heavy copy passed, which it must not"; \
+	  exit 1; \
+	else \
+	  echo "place-figures-fault: the SLVT-heavy copy failed, as it must"; \
+	fi
+
+# Static IR drop estimate at the bump model on the placed design
+.PHONY: ir-estimate
+ir-estimate:
+	$(RUN) RUN_SCRIPT=$(CURDIR)/scripts/ir_estimate.tcl RUN_LOG_NAME_STEM=ir_estimate PROJECT_DIR=$(CURDIR)
