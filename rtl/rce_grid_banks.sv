@@ -53,36 +53,63 @@ module rce_grid_banks (
     end
   end
 
+  // Register the arriving word
+  // The word register loads every cycle and is read only with its valid
+  // bit, so the port's valid is no load enable and the bank is decoded a
+  // cycle after the port.
+  logic         push;
+  logic         arrival_valid;
+  logic [139:0] arrival_word;
+  logic [2:0]   arrival_snapshot;
+  logic         tile_accept;
+
+  assign tile_ready = tile_accept & ~reset;
+  assign push = tile_valid & tile_ready;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      arrival_valid <= 1'b0;
+    end else begin
+      arrival_valid <= push;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    arrival_word <= tile_data;
+    arrival_snapshot <= transferred_next;
+  end
+
   // Decode the tile index
   logic [4:0] tile_x;
   logic [5:0] tile_y;
   logic [2:0] tile_bank;
   logic [7:0] tile_address;
 
-  assign tile_x = tile_data[132:128];
-  assign tile_y = tile_data[138:133];
+  assign tile_x = arrival_word[132:128];
+  assign tile_y = arrival_word[138:133];
   assign tile_bank = tile_x[2:0] + {tile_y[1:0], 1'b0} + tile_y[2:0];
   assign tile_address = {tile_y, tile_x[4:3]};
 
   // Buffer two tile words
-  logic              push;
+  // The arriving word and the two slots together never hold more than two
+  // words, so an arriving word always finds a free slot.
   logic              pop;
   logic              write_slot;
   logic              read_slot;
   logic [1:0]        slot_valid;
   logic [1:0]        slot_valid_next;
+  logic              held_next;
   logic              slot_barrier [2];
   logic [2:0]        slot_bank [2];
   logic [7:0]        slot_address [2];
   logic [2:0]        slot_snapshot [2];
   logic [127:0]      slot_data [2];
 
-  assign push = tile_valid & tile_ready;
   assign pop = write_grant;
 
   always_comb begin
     slot_valid_next = slot_valid;
-    if (push) begin
+    if (arrival_valid) begin
       slot_valid_next[write_slot] = 1'b1;
     end
     if (pop) begin
@@ -90,34 +117,36 @@ module rce_grid_banks (
     end
   end
 
+  assign held_next = (slot_valid_next == 2'b11) | (push & (slot_valid_next != 2'b00));
+
   always_ff @(posedge clk) begin
     if (reset) begin
       slot_valid <= '0;
       write_slot <= 1'b0;
       read_slot <= 1'b0;
-      tile_ready <= 1'b0;
+      tile_accept <= 1'b0;
     end else begin
       slot_valid <= slot_valid_next;
-      write_slot <= write_slot ^ push;
+      write_slot <= write_slot ^ arrival_valid;
       read_slot <= read_slot ^ pop;
-      tile_ready <= slot_valid_next != 2'b11;
+      tile_accept <= ~held_next;
     end
   end
 
   // Store a word with the count of poses transferred up to its own cycle
   always_ff @(posedge clk) begin
-    if (push) begin
-      slot_barrier[write_slot] <= tile_data[139];
+    if (arrival_valid) begin
+      slot_barrier[write_slot] <= arrival_word[139];
       slot_bank[write_slot] <= tile_bank;
       slot_address[write_slot] <= tile_address;
-      slot_snapshot[write_slot] <= transferred_next;
-      slot_data[write_slot] <= tile_data[127:0];
+      slot_snapshot[write_slot] <= arrival_snapshot;
+      slot_data[write_slot] <= arrival_word[127:0];
     end
   end
 
   // Hold back poses behind a buffered barrier
   always_comb begin
-    barrier_block = 1'b0;
+    barrier_block = arrival_valid & arrival_word[139] & (arrival_snapshot == poses_started);
     for (int i = 0; i < 2; i++) begin
       barrier_block = barrier_block
                     | (slot_valid[i] & slot_barrier[i] & (slot_snapshot[i] == poses_started));

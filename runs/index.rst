@@ -1,0 +1,45 @@
+Runs
+====
+
+One row for each run that decided something. Slacks are at the slow corner
+(SS, 0.63 V, 100 C) in functional mode with 5% derates and 30 ps setup
+uncertainty, from OpenSTA on the database named, with placement parasitics
+and ideal clocks unless the row says otherwise. Area is standard-cell area
+without taps and macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+     - Record
+   * - trial-1
+     - 7bf28d4
+     - detailed placement
+     - -153
+     - -0.69
+     - not timed (ideal clocks)
+     - not routed
+     - not routed
+     - 46,047
+     - 6,736
+     - :doc:`trial-netlist`
+   * - trial-2
+     - e4db223
+     - detailed placement
+     - -50
+     - -0.83
+     - not timed (ideal clocks)
+     - not routed
+     - not routed
+     - 46,459
+     - 6,786
+     - :doc:`trial-netlist`

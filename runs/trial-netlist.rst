@@ -1,0 +1,137 @@
+Trial netlist and first placements
+==================================
+
+The full-size RTL at ``MARCHERS`` = 8 was synthesized at the slow corner with
+scan-capable flops, the clock-gate cell, LVT, RVT and SLVT cells and no adder
+map, then floorplanned and placed with the project's hooks (``make place``).
+Figures come from ``scripts/place_figures.tcl`` and from OpenSTA on
+``3_place.odb`` with the functional SDC, ``scan_en`` and ``test_mode`` held
+at 0, and placement parasitics.
+
+Cell count and marcher count
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - trial-1 (7bf28d4)
+     - trial-2 (e4db223)
+   * - synthesized cells, macros aside
+     - 47,317
+     - not counted
+   * - placed cells, taps and macros aside
+     - 46,047
+     - 46,459
+   * - taps
+     - 2,350
+     - 2,350
+   * - cell area (um2)
+     - 6,736
+     - 6,786
+   * - core (um)
+     - 224.3 x 160.1
+     - 224.3 x 160.1
+   * - utilization, cells, taps and macros over the core
+     - 56%
+     - 56.2%
+   * - SLVT share
+     - 8.3%
+     - 7.1%
+
+One marcher with its share of the crossbar maps to about 2,900 cells. With 8
+marchers the placed design holds 46,459 cells and 11 macros before the clock
+tree and hold buffers, which add several thousand more, so 8 comes nearest
+to the planned 50,000 placed instances: 7 would give about 43,500 and 9 about
+49,400 before the tree. ``MARCHERS`` stays at 8. The workload run gives
+``particle_cycles`` 856 and ``steps_per_marcher_cycle`` 0.597 at this count
+(bench at e4db223).
+
+The netlist holds no full or half adder, since synthesis runs with an empty
+adder map, and the platform already excludes every XOR and XNOR below x1. The
+adder padding of the floorplan therefore applies to no cell.
+
+Worst paths
+-----------
+
+trial-1 missed by 153 ps on 11 endpoints:
+
+::
+
+   Startpoint: range_valid (input port clocked by clk)
+   Endpoint: u_range_buffer.word_data[3]$_DFFE_PP_
+     450.00  450.00 v input external delay
+      ...  13 place/wire buffers: range_valid is the load enable of 64 flops
+   1093.42   data arrival time
+   -153.12   slack (VIOLATED)
+
+   Startpoint: u_scorer.stage9_hit[5]$_DFF_P_
+   Endpoint: u_scorer.stage10_p[30]$_DFF_P_
+    979.39   data arrival time      (nine-operand sum of p)
+    -46.23   slack (VIOLATED)
+
+Both were fixed in the RTL (e4db223). The word register of the range port
+loads every cycle, because it is read only with its valid bit, so the port's
+valid no longer fans out as an enable. The sum of p takes two stages: the
+slices of each term, then the three terms.
+
+trial-2 misses by 50 ps on 59 endpoints, which is at the bound of 5% of the
+period:
+
+::
+
+   Startpoint: tile_data[129] (input port clocked by clk)
+   Endpoint: u_grid_banks.slot_bank[0][2]$_DFFE_PP_
+    983.65   data arrival time      (450 ps budget, bank decode, slot enable)
+    -50.06   slack (VIOLATED)
+
+   Startpoint: u_scorer.stage1_travel[6]$_DFF_P_
+   Endpoint: u_scorer.stage2_zexp[0]$_DFF_P_
+    963.63   data arrival time
+    -30.24   slack (VIOLATED)
+
+Failing endpoints by unit: scorer 41, beam setup 11, marcher 0 3, grid banks
+2, and 2 unnamed. The tile port has the same shape as the range port before
+its fix: the slot registers load on the transfer, and the bank is decoded on
+the way in. That is the next RTL change.
+
+Static drop estimate
+--------------------
+
+``scripts/ir_estimate.tcl`` on trial-2, with each rail fed at 16 um bumps
+50 um apart (OpenROAD's bump model), the macros at 3 and 2 mW, and 0.63 V:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load
+     - VDD drop
+     - VSS drop
+   * - macros, cell leakage and clock internal power (activity 0)
+     - 1.67%
+     - 1.74%
+   * - as above plus cells at OpenSTA's default activity (94 mW in all)
+     - 5.24%
+     - 10.80%
+
+The macro row alone stays under the 2% budget with little margin. With every
+cell at the default activity the estimate is far over it. Sign-off judges the
+drop at the workload's activity, with the bump pads given as feed points on
+the M9 straps (``scripts/bumps.tcl``), which this estimate does not use. The
+grid over the logic band is the open item for the first full pass.
+
+Layout
+------
+
+.. image:: trial-2-place.png
+   :width: 600
+
+The eleven macros stand along the north edge with the range column and trig
+table at the west end and the banks in facing pairs around their channels.
+The logic fills the band to the south.
+
+What was not run
+----------------
+
+Clock tree, routing, extraction, hold and every sign-off check beyond design,
+bench, coverage and mutants were not run on these databases.
