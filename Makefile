@@ -84,3 +84,28 @@ place-figures-fault:
 .PHONY: ir-estimate
 ir-estimate:
 	$(RUN) RUN_SCRIPT=$(CURDIR)/scripts/ir_estimate.tcl RUN_LOG_NAME_STEM=ir_estimate PROJECT_DIR=$(CURDIR)
+
+# Continuous integration: the test command of the README
+# Each step counts; the last line gives the passed and failed steps.
+CI_STEPS = bench four-state four-state-fault ci-place place-figures-ci early check-floorplan-flipped
+PLACED = $(BUILD)/results/asap7/rce/base/3_3_place_gp.odb
+
+.PHONY: ci early place-figures-ci
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "ci: $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); echo "ci: $$step passed"; \
+	  else \
+	    failed=$$((failed + 1)); echo "ci: $$step FAILED"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+early:
+	signoff run signoff/rce.toml --early $(PLACED) --out build/signoff-early
+
+place-figures-ci:
+	$(MAKE) --no-print-directory place-figures CHECK_ODB=$(PLACED)

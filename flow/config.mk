@@ -8,7 +8,7 @@ export DESIGN_NAME = rce
 export DESIGN_NICKNAME = rce
 
 # Design sources
-export VERILOG_FILES ?= $(addprefix $(PROJECT_DIR)/,$(shell $(PYTHON_EXE) -c \
+export VERILOG_FILES ?= $(addprefix $(PROJECT_DIR)/,$(shell python3 -c \
   "import json; print(' '.join(json.load(open('$(PROJECT_DIR)/design.json'))['files']))" 2>/dev/null))
 export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE = $(PROJECT_DIR)/constraints/rce_func.sdc
