@@ -75,6 +75,8 @@ if {[info exists ::env(TEST_PORTS_FREE)]} {
   # The scan enable is timed to the ring chain against ring_clk alone, because
   # the tester changes it between shifts of each clock, never with a core edge
   set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
+  # The scan enable is timed to the core chains against clk alone, for the same reason
+  set_false_path -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks clk]
   set_input_delay {*}$core -max 500 $core_scan_in
   set_input_delay {*}$core -min 0 $core_scan_in
   set_output_delay {*}$core -max 500 $core_scan_out

@@ -7,7 +7,7 @@ the boundaries and corners, the clock and power plans, and the design's own
 hazards. Each fault below came with a failing case. The table gives the fix
 that the specification now carries and the test or run that covers it.
 
-Entries P1 to P9 come from the first review of the plan, entries S1 to S5
+Entries R1 to R9 come from the first review of the plan, entries S1 to S5
 from a second review of the plan and the requirements.
 
 .. list-table::
@@ -19,14 +19,14 @@ from a second review of the plan and the requirements.
      - Severity
      - Fix
      - Covered by
-   * - P1
+   * - R1
      - A marcher's clock gate is enabled by its busy flag, which resets to 0,
        so its gated registers get no edge while reset is held and keep their
        power-up values. A stale result-valid then scores a random count.
      - high
      - Each clock gate's enable is ORed with its domain's reset.
      - bench run ``both_reset``; ``gatesim`` from random starts
-   * - P2
+   * - R2
      - Scan k+1 loads and swaps while poses of scan k still arrive, and scan
        k+2 then overwrites the buffer that four particles still read.
      - high
@@ -34,7 +34,7 @@ from a second review of the plan and the requirements.
        low while the back buffer holds an untaken scan or is still read; each
        context records its buffer.
      - bench run ``scans``
-   * - P3
+   * - R3
      - After a reset of one domain alone the configuration depends on how many
        writes came before it, because a toggle carries changes and not state.
        A ring word that arrives while the core is in reset is lost.
@@ -43,7 +43,7 @@ from a second review of the plan and the requirements.
        the committed set is resent after a core reset, and a ring-readable
        core-ready bit shows when the core holds a configuration.
      - bench runs ``core_reset``, ``ring_reset``, ``both_reset``
-   * - P4
+   * - R4
      - A configuration change lands inside particles in flight: beams of one
        particle are scored under two sets, multi-word fields change
        piecemeal, and a trig load changes entries between beams.
@@ -51,14 +51,14 @@ from a second review of the plan and the requirements.
      - Commit register, two core-side banks recorded per context, trig writes
        applied only with no particle in flight.
      - bench run ``commit``
-   * - P5
+   * - R5
      - The start cell is never tested, so a pose inside a one-cell wall steps
        to the free cell beyond and scores as free space.
      - medium
      - The marcher tests its start cell when the first tile arrives. A start
        outside the window is a maximum-range reading.
      - bench run ``edges``
-   * - P6
+   * - R6
      - Six marchers miss the 1,000-cycle particle target (about 1,050
        cycles), and the throughput estimate used 8 fetches a beam where
        about 9.65 is right.
@@ -67,7 +67,7 @@ from a second review of the plan and the requirements.
        and 860 cycles a particle.
      - bench run ``workload`` (``particle_cycles``,
        ``steps_per_marcher_cycle``)
-   * - P7
+   * - R7
      - With the banks' pins facing away from the logic, the clock and control
        pins lie 86 um from any legal cell, so the clock leaf slew is 80 to
        130 ps against a limit of 60 ps, and the late SRAM clock adds hold
@@ -77,15 +77,16 @@ from a second review of the plan and the requirements.
        table R180, so that clock and control pins sit at the channel mouths.
      - floorplan check (macro orientation); clock slew in the full sign-off
        run
-   * - P8
+   * - R8
      - At 70% density in the multipliers, the kit update's replacement of
        full and half adders grows them 1.5 to 1.7 times, to 105 to 118%
        local density, with no room to legalize.
      - medium
      - Placement padding of about 18 sites on each full adder and 6 on each
-       half adder in the base placement.
+       half adder in the base placement. Synthesis now maps no adder cell at
+       all (empty adder map), so the padding applies to no cell.
      - floorplan check (padding present); the ECO's legalization report
-   * - P9
+   * - R9
      - The 2% IR budget has no margin: with one feed point a bump the macro
        row alone reaches about 3.0%.
      - medium

@@ -81,6 +81,7 @@ foreach entry $::sram_clock_pins {
 }
 
 # Buffer the leaf wires that now run to the SRAMs
+estimate_parasitics -placement
 repair_clock_nets
 
 # Read the constraints again, so that the port budgets count from the tree's mean arrival
@@ -90,7 +91,7 @@ estimate_parasitics -placement
 
 # Repair setup and hold against the built tree
 repair_timing_helper
-source $::env(FLOW_SCRIPTS)/detail_place_prepare.tcl
+source $::env(FLOW_SCRIPTS)/padding.tcl
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
