@@ -515,8 +515,8 @@ Floorplan
 
 The outline is a rectangle at 1.4 : 1 (width to height) with 56% starting
 utilization, counted as standard cells and macros over the core area. The
-eleven macros take 13,343 um\ :sup:`2`. With the 6,786 um\ :sup:`2` of
-cells and taps-aside area of the first placements, 56% gives a core of about
+eleven macros take 13,343 um\ :sup:`2`. With the 6,786 um\ :sup:`2` of standard cells
+of the first placements, 56% gives a core of about
 224 x 160 um. The outline follows the synthesized area until RTL freeze and
 is fixed then.
 
