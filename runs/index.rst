@@ -43,3 +43,25 @@ without taps and macros.
      - 46,459
      - 6,786
      - :doc:`trial-netlist`
+   * - trial-3
+     - 9876550
+     - detailed placement
+     - -25
+     - -0.04
+     - not timed (ideal clocks)
+     - not routed
+     - not routed
+     - 46,575
+     - 6,844
+     - :doc:`trial-netlist`
+   * - CI trial
+     - 9876550
+     - global placement
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 46,485
+     - 6,821
+     - ``make ci`` in a fresh clone, 7 passed, 0 failed

@@ -17,27 +17,35 @@ Cell count and marcher count
    * - Figure
      - trial-1 (7bf28d4)
      - trial-2 (e4db223)
+     - trial-3 (9876550)
    * - synthesized cells, macros aside
      - 47,317
+     - not counted
      - not counted
    * - placed cells, taps and macros aside
      - 46,047
      - 46,459
+     - 46,575
    * - taps
      - 2,350
      - 2,350
+     - 2,425
    * - cell area (um2)
      - 6,736
      - 6,786
+     - 6,844
    * - core (um)
      - 224.3 x 160.1
      - 224.3 x 160.1
+     - 224.8 x 160.7
    * - utilization, cells, taps and macros over the core
      - 56%
      - 56.2%
+     - 56.1%
    * - SLVT share
      - 8.3%
      - 7.1%
+     - 9.3%
 
 One marcher with its share of the crossbar maps to about 2,900 cells. With 8
 marchers the placed design holds 46,459 cells and 11 macros before the clock
@@ -91,9 +99,29 @@ period:
     -30.24   slack (VIOLATED)
 
 Failing endpoints by unit: scorer 41, beam setup 11, marcher 0 3, grid banks
-2, and 2 unnamed. The tile port has the same shape as the range port before
-its fix: the slot registers load on the transfer, and the bank is decoded on
-the way in. That is the next RTL change.
+2, and 2 unnamed. The tile port had the same shape as the range port before
+its fix: the slot registers loaded on the transfer, and the bank was decoded
+on the way in. In 9876550 the arriving word lands in a register that loads
+every cycle, and the bank is decoded from it a cycle later.
+
+trial-3 misses by 25 ps on 4 endpoints (TNS -0.04 ns), within the 50 ps bound:
+
+::
+
+   Startpoint: g_marcher[7].u_marcher.x[0]$_DFFE_PP_
+   Endpoint: g_marcher[7].u_marcher.result_valid$_SDFFE_PP0P_
+    118.53  118.53 ^ x[0]/QN (SDFHx1_ASAP7_75t_L)
+     ...    128:1 bit select of the held tile, stop decision
+    972.33   data arrival time
+    -25.29   slack (VIOLATED)
+
+   u_grid_banks.barrier_released     -9.32
+   u_bank_xbar.bank_addr[4]          -3.99
+   g_marcher[7].u_marcher.fetch_req  -3.53
+
+The worst path is the marcher's one-cycle step, which cannot be pipelined:
+the cell's bit is selected from the 128-bit tile and decides whether the beam
+stops. Its scan flop alone takes 119 ps from clock to output at SS.
 
 Static drop estimate
 --------------------
@@ -123,7 +151,9 @@ grid over the logic band is the open item for the first full pass.
 Layout
 ------
 
-.. image:: trial-2-place.png
+trial-3 after detailed placement:
+
+.. image:: trial-3-place.png
    :width: 600
 
 The eleven macros stand along the north edge with the range column and trig
@@ -135,3 +165,14 @@ What was not run
 
 Clock tree, routing, extraction, hold and every sign-off check beyond design,
 bench, coverage and mutants were not run on these databases.
+
+Continuous integration
+----------------------
+
+``make ci`` in a fresh clone of 9876550, with an unset HOME and eight threads,
+ended ``7 passed, 0 failed`` in about 18 minutes: bench, coverage and mutants
+(29 of 30 and 18 of 20), the four-state simulation and its failing copy, the
+flow through global placement with 50 of 50 floorplan checks, the placement
+figures (46,485 cells, 56.0%, SLVT 9.3%), early sign-off (lock, placement,
+constraints, exceptions and SDC) and the flipped-bank check, which failed on
+the flipped bank as it must.

@@ -9,9 +9,9 @@ block is one flat level, `rce`, in SystemVerilog, implemented in ASAP7 at
 1.0 GHz with OpenROAD-flow-scripts and the project's own Tcl hooks, with 11
 SRAM macros.
 
-![Placed rce, trial-2](runs/trial-2-place.png)
+![Placed rce, trial-3](runs/trial-3-place.png)
 
-The picture is the placed database of run trial-2 (not yet routed): the macro
+The picture is the placed database of run trial-3 (not yet routed): the macro
 row on the north edge, logic in the band below.
 
 ## Status
@@ -21,12 +21,12 @@ the clock tree, routing, GDS or a full `signoff run`.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | 1.0 GHz | WNS -50 ps at placement, ideal clocks | trial-2, e4db223 |
+| Core clock, SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | 1.0 GHz | WNS -25 ps, TNS -0.04 ns at placement, ideal clocks | trial-3, 9876550 |
 | Particle latency, 60 beams of 64 cells, idle engine | < 1,000 cycles | 878 cycles | bench `workload`, 9876550 |
 | Throughput, sustained | >= 0.5 steps per marcher per cycle | 0.597 | bench `workload`, 9876550 |
-| Placed instances | about 50,000 | 46,459 cells and 11 macros before the clock tree | trial-2, e4db223 |
-| Utilization, cells, taps and macros over the core | 56% at 1.4 : 1 | 56.2%, core 224.3 x 160.1 um | trial-2, e4db223 |
-| SLVT share | at most 32% of cells | 7.1% | trial-2, e4db223 |
+| Placed instances | about 50,000 | 46,575 cells and 11 macros before the clock tree | trial-3, 9876550 |
+| Utilization, cells, taps and macros over the core | 56% at 1.4 : 1 | 56.1%, core 224.8 x 160.7 um | trial-3, 9876550 |
+| SLVT share | at most 32% of cells | 9.3% | trial-3, 9876550 |
 | Static IR drop per rail | at most 2% | macro row 1.74% (estimate, typical-only SRAM power figures) | trial-2, e4db223 |
 | Line and branch coverage | 90% | 100% and 100% | `make bench`, 7de60df |
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | `make bench`, 7de60df |
@@ -41,9 +41,8 @@ placement with its floorplan, power grid, scan stitching and checks.
 
 Open:
 
-- Timing at placement misses by up to 50 ps in the scorer and beam setup
-  (trial-2). The tile-port path that set trial-2's worst slack was cut in
-  9876550.
+- Timing at placement misses by 25 ps on four endpoints (trial-3), the worst
+  in the marcher's one-cycle step.
 - The clock tree, routing, GDS and a full `signoff run` in both modes have not
   been run, so gate-level simulation, equivalence, crossings, slack, clocks,
   electrical rules, IR drop, DRC and LVS are unjudged.
