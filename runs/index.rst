@@ -55,7 +55,7 @@ without taps and macros.
      - 6,844
      - :doc:`trial-netlist`
    * - CI trial
-     - 9876550
+     - 0963d32
      - global placement
      - not timed
      - not timed

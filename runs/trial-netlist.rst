@@ -169,7 +169,7 @@ bench, coverage and mutants were not run on these databases.
 Continuous integration
 ----------------------
 
-``make ci`` in a fresh clone of 9876550, with an unset HOME and eight threads,
+``make ci`` in a fresh clone of 0963d32 (RTL of 9876550), with an unset HOME and eight threads,
 ended ``7 passed, 0 failed`` in about 18 minutes: bench, coverage and mutants
 (29 of 30 and 18 of 20), the four-state simulation and its failing copy, the
 flow through global placement with 50 of 50 floorplan checks, the placement
