@@ -493,10 +493,11 @@ Micro-architecture
 Tile fetch
 ~~~~~~~~~~
 
-A fetch takes four stall cycles without contention: the request is registered
-in the marcher, arbitration writes the bank's registered inputs, the bank
-reads into its output register, and the return multiplexer writes the
-marcher's tile register. The requirement bounds it at 5. A bank serves one
+A fetch takes four stall cycles without contention. The marcher registers the
+request, arbitration writes the bank's registered inputs, the macro reads,
+the bank output register takes the word in the cycle after the read, and the
+return multiplexer writes the marcher's tile register, from which the next
+step runs. The requirement bounds the stall at 5 cycles. A bank serves one
 access a cycle. Its arbiter rotates priority among the marchers and the tile
 writer, so a requester waits at most ``MARCHERS`` grants.
 
