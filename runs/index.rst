@@ -65,3 +65,14 @@ without taps and macros.
      - 46,485
      - 6,821
      - ``make ci`` in a fresh clone, 7 passed, 0 failed
+   * - cts-1
+     - e4db223
+     - clock tree, hold repair
+     - -30
+     - -0.69
+     - -10.95 ps at FF (flow's check, estimated parasitics)
+     - not routed
+     - not routed
+     - 53,049
+     - not counted
+     - :doc:`trial-netlist`

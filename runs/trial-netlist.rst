@@ -123,6 +123,34 @@ The worst path is the marcher's one-cycle step, which cannot be pipelined:
 the cell's bit is selected from the 128-bit tile and decides whether the beam
 stops. Its scan flop alone takes 119 ps from clock to output at SS.
 
+Clock tree (cts-1)
+------------------
+
+The flow was taken through the clock tree and its hold repair on the RTL of
+e4db223 (``make cts``, four threads). The tree starts at ``clk`` on the west
+edge with wires estimated on M5, and the SRAM clock pins hang on the register
+tree. Repair added 4,735 hold buffers, which brings the design to 53,049 cells,
+2,350 taps and 11 macros, 58.1% utilization.
+
+With propagated clocks, placement parasitics and the functional SDC read
+again after the tree, OpenSTA at SS gives:
+
+::
+
+   wns max -30.09
+   tns max -687.99
+   343.50 setup skew
+   g_marcher[6].u_marcher.error[13]$_DFFE_PP_/D  1443.33 1473.41  -30.09 (VIOLATED)
+   g_marcher[4].u_marcher.error[13]$_DFFE_PP_/D  1450.21 1473.75  -23.54 (VIOLATED)
+
+The flow's own check of hold at the fast corner gave -10.95 ps, on the pose
+port's input path (``u_pose_in.skid_word[39]``). Clock latency runs from
+235 to 640 ps, and the trees behind the bank-output clock gates arrive about
+150 ps apart from the free ones. That skew, not logic depth, makes the
+marcher's error-term paths fail here, and it is the first item for the full
+pass: balance the gated branches against the free ones and bring the port
+registers to their mean arrival.
+
 Static drop estimate
 --------------------
 

@@ -23,7 +23,7 @@ name = "fakeram_256x128"
 name = "fakeram_256x64"
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, scan_in = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after floorplanning and chains stitched after global placement"

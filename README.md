@@ -16,15 +16,16 @@ row on the north edge, logic in the band below.
 
 ## Status
 
-The design is **not signed off**. It has been placed; it has not been through
-the clock tree, routing, GDS or a full `signoff run`.
+The design is **not signed off**. It has been placed and taken through the
+clock tree; it has not been routed or streamed to GDS, and no full
+`signoff run` has been made.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Core clock, SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | 1.0 GHz | WNS -25 ps, TNS -0.04 ns at placement, ideal clocks | trial-3, 9876550 |
 | Particle latency, 60 beams of 64 cells, idle engine | < 1,000 cycles | 878 cycles | bench `workload`, 9876550 |
 | Throughput, sustained | >= 0.5 steps per marcher per cycle | 0.597 | bench `workload`, 9876550 |
-| Placed instances | about 50,000 | 46,575 cells and 11 macros before the clock tree | trial-3, 9876550 |
+| Placed instances | about 50,000 | 46,575 cells and 11 macros before the clock tree (trial-3, 9876550); 53,049 cells and 11 macros after it (cts-1, e4db223) | trial-3, cts-1 |
 | Utilization, cells, taps and macros over the core | 56% at 1.4 : 1 | 56.1%, core 224.8 x 160.7 um | trial-3, 9876550 |
 | SLVT share | at most 32% of cells | 9.3% | trial-3, 9876550 |
 | Static IR drop per rail | at most 2% | macro row 1.74% (estimate, typical-only SRAM power figures) | trial-2, e4db223 |
@@ -42,7 +43,9 @@ placement with its floorplan, power grid, scan stitching and checks.
 Open:
 
 - Timing at placement misses by 25 ps on four endpoints (trial-3), the worst
-  in the marcher's one-cycle step.
+  in the marcher's one-cycle step. After the clock tree (cts-1) setup misses
+  by 30 ps and hold at FF by 11 ps, with 343 ps of clock skew from unbalanced
+  gated branches.
 - The clock tree, routing, GDS and a full `signoff run` in both modes have not
   been run, so gate-level simulation, equivalence, crossings, slack, clocks,
   electrical rules, IR drop, DRC and LVS are unjudged.
