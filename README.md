@@ -28,7 +28,7 @@ clock tree; it has not been routed or streamed to GDS, and no full
 | Placed instances | about 50,000 | 46,575 cells and 11 macros before the clock tree (trial-3, 9876550); 53,049 cells and 11 macros after it (cts-1, e4db223) | trial-3, cts-1 |
 | Utilization, cells, taps and macros over the core | 56% at 1.4 : 1 | 56.1%, core 224.8 x 160.7 um | trial-3, 9876550 |
 | SLVT share | at most 32% of cells | 9.3% | trial-3, 9876550 |
-| Static IR drop per rail | at most 2% | macro row 1.74% (estimate, typical-only SRAM power figures) | trial-2, e4db223 |
+| Static IR drop per rail | at most 2% | macro row 1.74% (OpenROAD estimate at placement, cells idle) | trial-2, e4db223 |
 | Line and branch coverage | 90% | 100% and 100% | `make bench`, 7de60df |
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | `make bench`, 7de60df |
 | Setup and hold in both modes at SS and FF, extracted | no violation | not run | |
@@ -46,8 +46,8 @@ Open:
   in the marcher's one-cycle step. After the clock tree (cts-1) setup misses
   by 30 ps and hold at FF by 11 ps, with 343 ps of clock skew from unbalanced
   gated branches.
-- The clock tree, routing, GDS and a full `signoff run` in both modes have not
-  been run, so gate-level simulation, equivalence, crossings, slack, clocks,
+- Routing, GDS and a full `signoff run` in both modes have not been run, so
+  gate-level simulation, equivalence, crossings, extracted slack, clocks,
   electrical rules, IR drop, DRC and LVS are unjudged.
 - The IR estimate with every cell at OpenSTA's default activity gives 5.2% on
   VDD and 10.8% on VSS, far over the 2% budget; the grid over the logic band
