@@ -87,10 +87,11 @@ ir-estimate:
 
 # Continuous integration: the test command of the README
 # Each step counts; the last line gives the passed and failed steps.
-CI_STEPS = bench four-state four-state-fault ci-place place-figures-ci early check-floorplan-flipped
+CI_STEPS = bench four-state four-state-fault ci-place place-figures-ci early check-floorplan-flipped \
+  scan-shift-ci scan-shift-fault-ci
 PLACED = $(BUILD)/results/asap7/rce/base/3_3_place_gp.odb
 
-.PHONY: ci early place-figures-ci
+.PHONY: ci early place-figures-ci scan-shift-ci scan-shift-fault-ci
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -109,3 +110,31 @@ early:
 
 place-figures-ci:
 	$(MAKE) --no-print-directory place-figures CHECK_ODB=$(PLACED)
+
+# Scan shift simulation through every chain, on the final database once there is one
+.PHONY: scan-shift scan-shift-fault
+SCAN_RESULTS = $(BUILD)/results/asap7/rce/base
+ODB ?= $(if $(wildcard $(SCAN_RESULTS)/6_final.odb),$(SCAN_RESULTS)/6_final.odb,$(SCAN_RESULTS)/3_place.odb)
+SCAN_SHIFT_OUT ?= build/scan-sim
+
+scan-shift:
+	FLOW_HOME=$(FLOW_HOME) scripts/scan_shift.sh --odb $(ODB) --out $(SCAN_SHIFT_OUT)
+
+# The copy with a chain one flop short must fail by the simulation's own verdict
+scan-shift-fault:
+	@FLOW_HOME=$(FLOW_HOME) scripts/scan_shift.sh --odb $(ODB) --out $(SCAN_SHIFT_OUT)_fault \
+	  --fault tests/faults/scan_chain_skip.tcl; \
+	status=$$?; \
+	if [ $$status -eq 1 ]; then \
+	  echo "scan-shift-fault: the broken chain failed, as it must"; \
+	else \
+	  echo "scan-shift-fault: the broken chain gave exit status $$status instead of a FAIL"; \
+	  exit 1; \
+	fi
+
+# Scan shift on the database that CI places, whose chains are stitched
+scan-shift-ci:
+	$(MAKE) --no-print-directory scan-shift ODB=$(PLACED)
+
+scan-shift-fault-ci:
+	$(MAKE) --no-print-directory scan-shift-fault ODB=$(PLACED)

@@ -188,6 +188,18 @@ The eleven macros stand along the north edge with the range column and trig
 table at the west end and the banks in facing pairs around their channels.
 The logic fills the band to the south.
 
+Scan shift
+----------
+
+``scripts/scan_shift.sh`` writes the netlist of a database, builds cell models
+from the typical Liberty, and shifts a pseudo-random stream through all 16
+chains in Icarus with ``scan_en`` and ``test_mode`` at 1. On trial-3's placed
+database every chain passed (chains 0 to 14 of 456 or 457 flops, chain 15 of
+466) in 39 s; on cts-1's clock-tree database it passed in 45 s. A copy with
+one flop cut out of chain 3 failed as it must: ``chain 3 FAILED, 37 of 75 bits
+wrong from cycle 456``. The simulation has no delays, so it shows order and
+connection, not shift-mode hold.
+
 What was not run
 ----------------
 

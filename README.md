@@ -52,8 +52,8 @@ Open:
 - The IR estimate with every cell at OpenSTA's default activity gives 5.2% on
   VDD and 10.8% on VSS, far over the 2% budget; the grid over the logic band
   must be checked at the workload's activity in the full run.
-- The scan shift simulation through every chain of the final netlist is not
-  written yet.
+- The scan shift simulation has run on placed and clock-tree databases only;
+  there is no final netlist yet.
 - RTL freeze is not declared; the outline follows the synthesized area.
 
 Figures in this file come from the commits named in the table; the run
@@ -77,8 +77,10 @@ The test command, which CI runs:
 It runs `signoff run signoff/rce.toml --only lock,design,bench,coverage,mutants`,
 the four-state reset simulation and its failing copy, the flow through global
 placement with the placement, constraint and floorplan checks, the placement
-figures, `signoff run --early` on the placed database, and the floorplan check
-on a copy with one bank flipped, which must fail.
+figures, `signoff run --early` on the placed database, the floorplan check
+on a copy with one bank flipped, which must fail, and the scan shift
+simulation through all 16 chains with its copy of one chain cut short, which
+must fail.
 
 Other targets:
 
@@ -89,6 +91,7 @@ Other targets:
 | `make four-state` | Icarus reset simulation with X-initialized macros |
 | `make place-figures` | counts, utilization and SLVT share of the placed design |
 | `make ir-estimate` | static drop at the bump model on the placed design |
+| `make scan-shift` | shifts a pattern through every scan chain of a database (`ODB=`) in Icarus |
 
 `build/` is where every result goes; nothing in it is committed.
 
