@@ -76,3 +76,14 @@ without taps and macros.
      - 53,049
      - not counted
      - :doc:`trial-netlist`
+   * - cts-2
+     - 9876550
+     - clock tree, hold repair
+     - -30
+     - -0.22
+     - not timed
+     - not routed
+     - not routed
+     - 51,674
+     - 7,411
+     - :doc:`trial-netlist`

@@ -151,6 +151,12 @@ marcher's error-term paths fail here, and it is the first item for the full
 pass: balance the gated branches against the free ones and bring the port
 registers to their mean arrival.
 
+The same step on the RTL of 9876550 (cts-2, ``make route`` with eight
+threads, read after its clock tree) gives 51,674 cells, WNS -30.05 ps, TNS
+-0.22 ns and 306 ps of setup skew. Its worst endpoints moved to the score
+accumulators (``u_score_out.accumulator[28]``, -30.05 ps) and beam setup
+(``stage6_major[12]``, -16.10 ps): the skew between branches again sets them.
+
 Static drop estimate
 --------------------
 
