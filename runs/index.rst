@@ -87,3 +87,14 @@ without taps and macros.
      - 51,674
      - 7,411
      - :doc:`trial-netlist`
+   * - route-1
+     - 9876550
+     - global route; failed in the repair after it
+     - not timed
+     - not timed
+     - not timed
+     - 0 on every layer
+     - not routed
+     - 51,674 before repair
+     - 7,411
+     - :doc:`route-1`

@@ -16,9 +16,9 @@ row on the north edge, logic in the band below.
 
 ## Status
 
-The design is **not signed off**. It has been placed and taken through the
-clock tree; it has not been routed or streamed to GDS, and no full
-`signoff run` has been made.
+The design is **not signed off**. It has been placed, taken through the clock
+tree and globally routed; it has not been detail-routed or streamed to GDS,
+and no full `signoff run` has been made.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -46,7 +46,10 @@ Open:
   in the marcher's one-cycle step. After the clock tree (cts-1) setup misses
   by 30 ps and hold at FF by 11 ps, with 343 ps of clock skew from unbalanced
   gated branches.
-- Routing, GDS and a full `signoff run` in both modes have not been run, so
+- Global routing (route-1) has no overflow on any layer, but the repair after
+  it could not legalize two wire buffers, most likely on the load-port nets
+  that cross the macro row; detailed routing was not reached.
+- Detailed routing, GDS and a full `signoff run` in both modes have not been run, so
   gate-level simulation, equivalence, crossings, extracted slack, clocks,
   electrical rules, IR drop, DRC and LVS are unjudged.
 - The IR estimate with every cell at OpenSTA's default activity gives 5.2% on
