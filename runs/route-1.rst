@@ -32,13 +32,23 @@ The design repair after global routing then failed:
    [INFO DPL-0035]  wire14007
    [ERROR DPL-0036] Detailed placement failed.
 
-The two cells are wire buffers that the repair put on long nets. The most
-likely nets are those of the load ports: their pins stand on the north edge
-above the macro row, so each net crosses 84 um of macro before it reaches a
-cell row, and a buffer placed at its midpoint lands on a macro or in a pin
-channel, which are both closed to cells. The database was not kept, so the
-two nets were not identified; this is a diagnosis from the floorplan, not yet
-a finding.
+The two cells are wire buffers that the repair put on long nets. A probe
+(global route and the same repair on the clock-tree database, with eight
+threads, ending before detailed placement) listed where the repair places its
+wire buffers. Of 258 new buffers, 19 lie at or above the macro row's bottom
+edge (y = 76 um and up), and 9 of those stand well inside the row, at
+x = 197 to 222 um and y = 95 to 131 um, at the east end of the row:
+
+::
+
+   PROBE wire9897 BUFx6f_ASAP7_75t_L at 204.12 108.27
+   PROBE wire9901 BUFx6f_ASAP7_75t_L at 218.268 113.94
+   PROBE wire9907 BUFx6f_ASAP7_75t_L at 221.238 130.95
+
+These are on nets that run from the north-edge pins down past the east bank
+pair to the logic band. A buffer at a net's midpoint lands on a macro or in a
+pin channel, which are both closed to cells, and the legalizer cannot move it
+far enough. The nets were not traced to their ports in this session.
 
 Next run: name the nets that the repair buffers, then either open a strip of
 each pin channel to buffers (a partial blockage instead of a full one), or
