@@ -35,9 +35,9 @@ The design repair after global routing then failed:
 The two cells are wire buffers that the repair put on long nets. A probe
 (global route and the same repair on the clock-tree database, with eight
 threads, ending before detailed placement) listed where the repair places its
-wire buffers. Of 258 new buffers, 19 lie at or above the macro row's bottom
-edge (y = 76 um and up), and 9 of those stand well inside the row, at
-x = 197 to 222 um and y = 95 to 131 um, at the east end of the row:
+wire buffers. The repair inserted 258 buffers in 147 nets; 152 wire buffers
+stand at or above the macro row's bottom edge (y = 76 um and up), and 83 of
+them more than 14 um inside the row, spread from x = 33 to 227 um:
 
 ::
 
@@ -45,13 +45,16 @@ x = 197 to 222 um and y = 95 to 131 um, at the east end of the row:
    PROBE wire9901 BUFx6f_ASAP7_75t_L at 218.268 113.94
    PROBE wire9907 BUFx6f_ASAP7_75t_L at 221.238 130.95
 
-These are on nets that run from the north-edge pins down past the east bank
-pair to the logic band. A buffer at a net's midpoint lands on a macro or in a
-pin channel, which are both closed to cells, and the legalizer cannot move it
-far enough. The nets were not traced to their ports in this session.
+The probe's repair is not identical to the failing run's (258 buffers against
+332), but it shows the same shape: in the failing run the legalizer found
+places for all but two of its buffers. The buffers are most likely on nets
+that run from the north-edge pins down across the macro row to the logic
+band. A buffer at such a net's midpoint lands on a macro or in a pin channel,
+which are both closed to cells. The nets were not traced to their ports in
+this session.
 
 Next run: name the nets that the repair buffers, then either open a strip of
 each pin channel to buffers (a partial blockage instead of a full one), or
 move the load-port pins to the channel tops so that their nets run down the
-channels, and buffer the north ports in the RTL's port registers' place at the
-channel mouths. Detailed routing, extraction and sign-off were not reached.
+channels to port registers at the channel mouths. Detailed routing,
+extraction and sign-off were not reached.
