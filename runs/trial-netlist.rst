@@ -222,3 +222,7 @@ flow through global placement with 50 of 50 floorplan checks, the placement
 figures (46,485 cells, 56.0%, SLVT 9.3%), early sign-off (lock, placement,
 constraints, exceptions and SDC) and the flipped-bank check, which failed on
 the flipped bank as it must.
+
+After the scan shift simulation joined CI, ``make ci`` in a fresh clone of
+8d283b3 with six threads ended ``9 passed, 0 failed``, with
+``particle_cycles`` 878 and ``steps_per_marcher_cycle`` 0.597.
