@@ -30,7 +30,7 @@ and no full `signoff run` has been made.
 | SLVT share | at most 32% of cells | 9.3% | trial-3, 9876550 |
 | Static IR drop per rail | at most 2% | macro row 1.74% (OpenROAD estimate at placement, cells idle) | trial-2, e4db223 |
 | Line and branch coverage | 90% | 100% and 100% | `make bench`, 7de60df |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | `make bench`, 7de60df |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 (survivors in `runs/mutants.rst`) | `make bench`, 7de60df |
 | Setup and hold in both modes at SS and FF, extracted | no violation | not run | |
 | Port skew, clock slew, DRC, LVS, antennas | sign-off | not run | |
 | ECO on the kit update | zero banned cells, all targets | not started | |
