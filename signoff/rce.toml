@@ -27,3 +27,54 @@ hold = { scan_en = 0, test_mode = 0, scan_in = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after floorplanning and chains stitched after global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.stage"]
+modes = ["func"]
+reason = "the core reset enters only its two-flop synchronizer on clk, which passes assertion and release on a clock edge"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset_sync.stage"]
+modes = ["func"]
+reason = "the ring reset enters only its two-flop synchronizer on ring_clk, which passes assertion and release on a clock edge"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+to = ["u_core_reset_sync.stage", "u_ring_reset_sync.stage"]
+modes = ["shift"]
+reason = "the reset synchronizers are kept out of the scan chains and have no bypass, so in shift each reset still enters only its own synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.config_request", "u_ring_node.trig_request"]
+to = ["u_config_sync.u_config_request_sync.stage", "u_config_sync.u_trig_request_sync.stage"]
+reason = "request levels of the four-phase configuration handshake, held by the ring until it sees the acknowledge"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_sync.core_ack"]
+to = ["u_ring_node.u_ack_sync.stage"]
+reason = "acknowledge level of the four-phase configuration handshake, held by the core until the request falls"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_sync.core_ready"]
+to = ["u_ring_node.u_ready_sync.stage"]
+reason = "core-ready status level, read by the ring in STATUS and to start the resend after a core reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.committed_set"]
+to = ["u_config_sync.config_bank0", "u_config_sync.config_bank1"]
+reason = "the ring holds the committed set from its request until the acknowledge, and the bank clock gates open only on the synchronized config request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.trig_index", "u_ring_node.trig_word"]
+to = ["u_config_sync.trig_wr_index", "u_config_sync.trig_wr_data"]
+reason = "the ring holds the trig entry from its request until the acknowledge, and the trig clock gate opens only on the synchronized trig request"
