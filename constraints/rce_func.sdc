@@ -112,12 +112,12 @@ set_max_delay 1000 -ignore_clock_latency -from [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports ring_rst_n]
 
 # Crossings between the ring clock and the core clock
-# Toggles pass through two-flop synchronizers and the data they qualify is held
+# Request levels pass through two-flop synchronizers and the data they qualify is held
 # meanwhile, so one core period bounds every path from the ring domain.
 set_max_delay 1000 -ignore_clock_latency -from [all_registers -clock ring_clk] -to [all_registers -clock clk]
-# Held data and toggles into the core domain have no hold relation to ring_clk
+# Held data and request levels into the core domain have no hold relation to ring_clk
 set_false_path -hold -from [all_registers -clock ring_clk] -to [all_registers -clock clk]
-# The status toggles back to the ring domain get the same bound
+# The acknowledge and status levels back to the ring domain get the same bound
 set_max_delay 1000 -ignore_clock_latency -from [all_registers -clock clk] -to [all_registers -clock ring_clk]
-# Status toggles into the ring domain have no hold relation to clk
+# Acknowledge and status levels into the ring domain have no hold relation to clk
 set_false_path -hold -from [all_registers -clock clk] -to [all_registers -clock ring_clk]
