@@ -138,3 +138,70 @@ scan-shift-ci:
 
 scan-shift-fault-ci:
 	$(MAKE) --no-print-directory scan-shift-fault ODB=$(PLACED)
+
+# Clock tree figures at both corners. ODB on the command line names the database,
+# which is otherwise the final one, or the clock tree's before routing.
+.PHONY: clock-report clock-report-fault
+CLOCK_RESULTS = $(BUILD)/results/asap7/rce/base
+CLOCK_ODB = $(if $(filter file,$(origin ODB)),$(if $(wildcard $(CLOCK_RESULTS)/6_final.odb),$(CLOCK_RESULTS)/6_final.odb,$(CLOCK_RESULTS)/4_cts.odb),$(ODB))
+
+clock-report:
+	$(RUN) RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report CLOCK_ODB=$(CLOCK_ODB)
+
+# The report must fail on a copy with one grid bank off the clock tree
+clock-report-fault:
+	$(RUN) RUN_SCRIPT=$(CURDIR)/tests/faults/sram_clock_open.tcl RUN_LOG_NAME_STEM=sram_clock_open \
+	  CLOCK_ODB=$(CLOCK_ODB) FAULT_ODB=$(BUILD)/sram_clock_fault.odb
+	@if $(MAKE) --no-print-directory clock-report ODB=$(BUILD)/sram_clock_fault.odb; then \
+	  echo "clock-report-fault: the copy with an open SRAM clock passed, which it must not"; \
+	  exit 1; \
+	elif grep -q "FAIL SRAM .* has no clock net" $(BUILD)/logs/asap7/rce/base/clock_report.log; then \
+	  echo "clock-report-fault: the copy with an open SRAM clock failed, as it must"; \
+	else \
+	  echo "clock-report-fault: the report failed, but not on the open SRAM clock"; \
+	  exit 1; \
+	fi
+
+# Full build to GDS and the whole sign-off, then the project's own checks.
+# Each step counts, as in CI; the signoff step passes on SIGNOFF PASS or
+# SIGNOFF OPEN (every miss on the pending list).
+FINAL = $(BUILD)/results/asap7/rce/base/6_final.odb
+SIGNOFF_OUT ?= build/signoff/rce
+SIGNOFF_STEPS = flow-final signoff-run scan-shift-final scan-shift-fault-final four-state four-state-fault \
+  place-figures-final clock-report-final clock-report-fault-final
+
+.PHONY: signoff flow-final signoff-run scan-shift-final scan-shift-fault-final place-figures-final \
+  clock-report-final clock-report-fault-final
+signoff:
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "signoff: $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); echo "signoff: $$step passed"; \
+	  else \
+	    failed=$$((failed + 1)); echo "signoff: $$step FAILED"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+flow-final:
+	$(ORFS) finish
+
+signoff-run:
+	signoff run signoff/rce.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)
+
+scan-shift-final:
+	$(MAKE) --no-print-directory scan-shift ODB=$(FINAL)
+
+scan-shift-fault-final:
+	$(MAKE) --no-print-directory scan-shift-fault ODB=$(FINAL)
+
+place-figures-final:
+	$(MAKE) --no-print-directory place-figures CHECK_ODB=$(FINAL)
+
+clock-report-final:
+	$(MAKE) --no-print-directory clock-report ODB=$(FINAL)
+
+clock-report-fault-final:
+	$(MAKE) --no-print-directory clock-report-fault ODB=$(FINAL)
