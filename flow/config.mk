@@ -37,7 +37,7 @@ export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/wire_rc.tcl
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-export HOLD_SLACK_MARGIN = 8
+export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 
 # Floorplan
@@ -72,7 +72,11 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_finish.tcl
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/detail_place_prepare.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_prepare.tcl
+
+# Long nets otherwise go to M2 and M3, whose resistance the placement estimate
+# does not see, and gated clock leaves then reach 800 ps of slew
+export ENABLE_RESISTANCE_AWARE = 1
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/layer_rc.tcl

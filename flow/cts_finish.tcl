@@ -56,8 +56,13 @@ foreach net [$block getNets] {
 }
 puts "Ungated leaf pins: [llength $leaves]"
 
-# Hang each SRAM clock pin on the leaf net that comes nearest to it, from its
-# own clock port
+# Give each SRAM clock pin a buffer of its own at the pin, fed from the net
+# that feeds the nearest leaf buffer of its own clock port. The SRAM clock then
+# arrives with the registers of that leaf, and its slew comes from one short
+# wire instead of a leaf net that runs to the channel mouth.
+set buffer_master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set index 0
 foreach entry $::sram_clock_pins {
   lassign $entry pin old_name
   set source [clock_source [$block findNet $old_name]]
@@ -75,12 +80,29 @@ foreach entry $::sram_clock_pins {
   if {$best eq ""} {
     error "no leaf of the $source tree for [[$pin getInst] getName]"
   }
-  $pin connect $best
-  puts [format "%s clock on %s, %.1f um away" [[$pin getInst] getName] [$best getName] \
-    [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
-}
+  set leaf_buffer ""
+  foreach iterm [$best getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set leaf_buffer [$iterm getInst]
+    }
+  }
+  set parent [[$leaf_buffer findITerm A] getNet]
 
-# Buffer the leaf wires that now run to the SRAMs
+  set buffer [odb::dbInst_create $block $buffer_master clkbuf_sram_$index]
+  set net [odb::dbNet_create $block clknet_sram_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  set macro_bottom [[[$pin getInst] getBBox] yMin]
+  $buffer setLocation $x [expr {$macro_bottom - 2 * $row_height}]
+  $buffer setPlacementStatus PLACED
+  puts [format "%s clock from %s through %s" [[$pin getInst] getName] [$parent getName] [$buffer getName]]
+  incr index
+}
+global_connect
+
+# Buffer long clock wires
 estimate_parasitics -placement
 repair_clock_nets
 

@@ -2,16 +2,7 @@
 
 source $::env(FLOW_SCRIPTS)/padding.tcl
 
-# Clear the macro row before every legalization of this step. The tree builder
-# puts some buffers of the gated bank output trees on the macros, out of the
-# detailed placer's reach, and the step legalizes before any later hook runs.
-if {[info commands detailed_placement_unguarded] eq ""} {
-  rename detailed_placement detailed_placement_unguarded
-  proc detailed_placement {args} {
-    source $::env(FLOW_SCRIPTS)/clear_keepouts.tcl
-    detailed_placement_unguarded {*}$args
-  }
-}
+source $::env(FLOW_SCRIPTS)/guard_legalizer.tcl
 
 # Take the SRAM clock pins off the net, so that the tree builder does not give
 # the macros a tree of their own. cts_finish.tcl hangs them on the register tree.
