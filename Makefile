@@ -167,7 +167,7 @@ clock-report-fault:
 # SIGNOFF OPEN (every miss on the pending list).
 FINAL = $(BUILD)/results/asap7/rce/base/6_final.odb
 SIGNOFF_OUT ?= build/signoff/rce
-SIGNOFF_STEPS = flow-final signoff-run scan-shift-final scan-shift-fault-final four-state four-state-fault \
+SIGNOFF_STEPS = flow-final bumps-check signoff-run scan-shift-final scan-shift-fault-final four-state four-state-fault \
   place-figures-final clock-report-final clock-report-fault-final
 
 .PHONY: signoff flow-final signoff-run scan-shift-final scan-shift-fault-final place-figures-final \
@@ -205,3 +205,15 @@ clock-report-final:
 
 clock-report-fault-final:
 	$(MAKE) --no-print-directory clock-report-fault ODB=$(FINAL)
+
+# Bump feed points for sign-off's drop check, written from the floorplan into
+# the committed signoff/rce.bumps.toml; bumps-check fails if the floorplan has
+# moved the M9 straps since
+FLOORPLAN = $(BUILD)/results/asap7/rce/base/2_floorplan.odb
+.PHONY: bumps bumps-check
+bumps:
+	ODB=$(FLOORPLAN) OUT=signoff/rce.bumps.toml openroad -exit -no_splash -no_init scripts/bumps.tcl
+
+bumps-check:
+	ODB=$(FLOORPLAN) OUT=$(BUILD)/rce.bumps.toml openroad -exit -no_splash -no_init scripts/bumps.tcl
+	diff signoff/rce.bumps.toml $(BUILD)/rce.bumps.toml

@@ -94,8 +94,20 @@ foreach entry $::sram_clock_pins {
   [$buffer findITerm A] connect $parent
   [$buffer findITerm Y] connect $net
   $pin connect $net
-  set macro_bottom [[[$pin getInst] getBBox] yMin]
-  $buffer setLocation $x [expr {$macro_bottom - 2 * $row_height}]
+  # Place it below the macro, or at the mouth of the pin channel that the pin faces
+  set bottom [[[$pin getInst] getBBox] yMin]
+  set margin [$block getDbUnitsPerMicron]
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$blockage isSoft] || [$blockage getMaxDensity] > 0} {
+      continue
+    }
+    if {$x >= [$box xMin] - $margin && $x <= [$box xMax] + $margin && [$box yMin] < $bottom} {
+      set bottom [$box yMin]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    }
+  }
+  $buffer setLocation $x [expr {$bottom - 2 * $row_height}]
   $buffer setPlacementStatus PLACED
   puts [format "%s clock from %s through %s" [[$pin getInst] getName] [$parent getName] [$buffer getName]]
   incr index

@@ -160,8 +160,11 @@ accumulators (``u_score_out.accumulator[28]``, -30.05 ps) and beam setup
 Static drop estimate
 --------------------
 
-``scripts/ir_estimate.tcl`` on trial-2, with each rail fed at 16 um bumps
-50 um apart (OpenROAD's bump model), the macros at 3 and 2 mW, and 0.63 V:
+``scripts/ir_estimate.tcl`` on trial-2, with the macros at 3 and 2 mW and
+0.63 V. The script set OpenROAD's bump model (16 um bumps 50 um apart), but
+the grid's M9 straps are block pins, and ``analyze_power_grid`` feeds a net
+at its block pins when it has them, so every M9 strap was a feed point and
+the bump model was not used (no bump-pattern line in the log):
 
 .. list-table::
    :header-rows: 1
@@ -177,10 +180,13 @@ Static drop estimate
      - 10.80%
 
 The macro row alone stays under the 2% budget with little margin. With every
-cell at the default activity the estimate is far over it. Sign-off judges the
-drop at the workload's activity, with the bump pads given as feed points on
-the M9 straps (``scripts/bumps.tcl``), which this estimate does not use. The
-grid over the logic band is the open item for the first full pass.
+cell at the default activity the estimate is far over it, even fed at every
+M9 strap. Two faults of the grid made VSS twice VDD: the 1 um halo below each
+macro cut the core M5 straps short of the top row's ground rail, which was
+fed only along M1 and M2 from the channels, and the VSS bumps of
+``scripts/bumps.tcl`` began a full pitch in from the south and west edges.
+Both are corrected for the first full pass, with denser straps from M5 up
+(see its record).
 
 Layout
 ------

@@ -1,7 +1,9 @@
 # Static IR drop estimate on the placed design
 
-# Run in the flow's environment (make ir-estimate). The estimate feeds each
-# rail at modelled flip-chip bumps 50 um apart, each 16 um square, and loads
+# Run in the flow's environment (make ir-estimate). The grid's M9 straps are
+# block pins, and analyze_power_grid feeds a net at its block pins before any
+# bump model, so every M9 strap is a feed point here and the figure leaves out
+# the spreading from the bumps that sign-off's drop check models. It loads
 # the macros at 3 mW per 256x128 and 2 mW per 256x64. Standard cells take the
 # power that OpenSTA gives at its default activity, since no workload has run
 # on a placed netlist yet. MACROS_ONLY=1 sets every cell's activity to zero,
@@ -41,7 +43,7 @@ if {[info exists ::env(MACROS_ONLY)] && $::env(MACROS_ONLY)} {
 }
 report_power -corner slow
 
-# Feed each rail at the bumps
+# Feed each rail at its M9 block pins (the bump settings apply only without them)
 set_pdnsim_source_settings -bump_dx 50 -bump_dy 50 -bump_size 16
 set failures 0
 foreach net {VDD VSS} {

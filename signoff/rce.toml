@@ -1,5 +1,5 @@
 # Satinwood-RCE sign-off configuration
-include = ["signoff/rce.limits.toml"]
+include = ["signoff/rce.limits.toml", "signoff/rce.bumps.toml"]
 design = "design.json"
 patience = 4
 
