@@ -217,3 +217,26 @@ bumps:
 bumps-check:
 	ODB=$(FLOORPLAN) OUT=$(BUILD)/rce.bumps.toml openroad -exit -no_splash -no_init scripts/bumps.tcl
 	diff signoff/rce.bumps.toml $(BUILD)/rce.bumps.toml
+
+# Congestion map of a globally routed database. ODB and OUT on the command line
+# name the database and the picture.
+.PHONY: congestion-map congestion-map-fault
+CONGESTION_ODB = $(if $(filter file,$(origin ODB)),$(BUILD)/results/asap7/rce/base/5_1_grt.odb,$(ODB))
+CONGESTION_PNG = $(if $(OUT),$(OUT),$(BUILD)/congestion.png)
+
+congestion-map:
+	$(RUN) RUN_SCRIPT=$(CURDIR)/scripts/congestion_map.tcl RUN_LOG_NAME_STEM=congestion_map \
+	  CONGESTION_ODB=$(CONGESTION_ODB) CONGESTION_PNG=$(CONGESTION_PNG)
+
+# The map must fail on the placed database, which has no global routes
+congestion-map-fault:
+	@if $(MAKE) --no-print-directory congestion-map ODB=$(BUILD)/results/asap7/rce/base/3_place.odb \
+	  OUT=$(BUILD)/congestion_fault.png; then \
+	  echo "congestion-map-fault: the placed database passed, which it must not"; \
+	  exit 1; \
+	elif grep -q "FAIL .* holds no global routing data" $(BUILD)/logs/asap7/rce/base/congestion_map.log; then \
+	  echo "congestion-map-fault: the placed database failed, as it must"; \
+	else \
+	  echo "congestion-map-fault: the map failed, but not for want of routing data"; \
+	  exit 1; \
+	fi

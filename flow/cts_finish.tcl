@@ -114,6 +114,9 @@ foreach entry $::sram_clock_pins {
 }
 global_connect
 
+# Bring the port registers to the mean arrival of their clock
+source $::env(FLOW_SCRIPTS)/port_skew.tcl
+
 # Buffer long clock wires
 estimate_parasitics -placement
 repair_clock_nets
