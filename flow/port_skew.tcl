@@ -114,12 +114,13 @@ proc reached_registers {nets direction} {
 
 # Collect the register clock pins of each clock
 set clocks {}
-set registers {}
+# The flow sources hooks inside a procedure, so the table the procs read is global
+set ::registers {}
 foreach clock {clk ring_clk} {
   foreach pin [all_registers -clock_pins -clock $clock] {
     set inst [sta::sta_to_db_inst [$pin instance]]
     if {![[$inst getMaster] isBlock]} {
-      dict set registers [$inst getName] [list $clock $pin]
+      dict set ::registers [$inst getName] [list $clock $pin]
     }
   }
   lappend clocks $clock
@@ -182,7 +183,7 @@ for {set round 1} {$round <= 3} {incr round} {
     if {$high <= $target && $low >= -$target} {
       continue
     }
-    set pin [lindex [dict get $registers $name] 1]
+    set pin [lindex [dict get $::registers $name] 1]
     set iterm [[$block findInst $name] findITerm [get_property $pin lib_pin_name]]
     set direction [expr {$high + $low > 0 ? "late" : "early"}]
     dict lappend groups [list [$iterm getNet] $direction] $iterm
@@ -334,7 +335,7 @@ for {set round 1} {$round <= 3} {incr round} {
 set after_means [clock_means $clocks]
 set worst {}
 foreach name $port_registers {
-  set clock [lindex [dict get $registers $name] 0]
+  set clock [lindex [dict get $::registers $name] 0]
   set offsets [list before [dict get $before $name] after [mean_offsets $name $after_means]]
   dict for {time corners} $offsets {
     dict for {scene offset} $corners {
