@@ -275,7 +275,13 @@ check [expr {![llength $wrong]}] "$count ports on their edges and layers[expr {[
 puts "== adder padding"
 set hooks {}
 foreach hook {PRE_GLOBAL_PLACE_TCL PRE_DETAIL_PLACE_TCL PRE_GLOBAL_ROUTE_TCL} {
-  if {[info exists ::env($hook)] && [file tail $::env($hook)] in {padding.tcl detail_place_prepare.tcl}} {
+  if {![info exists ::env($hook)]} {
+    continue
+  }
+  set file [open $::env($hook)]
+  set text [read $file]
+  close $file
+  if {[file tail $::env($hook)] eq "padding.tcl" || [regexp {(padding|detail_place_prepare)\.tcl} $text]} {
     lappend hooks $hook
   }
 }
