@@ -516,10 +516,18 @@ Floorplan
 
 The outline is a rectangle at 1.4 : 1 (width to height) with 56% starting
 utilization, counted as standard cells and macros over the core area. The
-eleven macros take 13,343 um\ :sup:`2`. With the 6,786 um\ :sup:`2` of standard cells
-of the first placements, 56% gives a core of about
-224 x 160 um. The outline follows the synthesized area until RTL freeze and
-is fixed then.
+eleven macros take 13,343 um\ :sup:`2` and the synthesized netlist of the
+frozen RTL 6,868 um\ :sup:`2` of standard cells, so 56% gives a core of
+224.802 x 160.650 um (36,114 um\ :sup:`2`). With a 2.16 um margin on each side
+the die is 229.122 x 164.970 um, 37,798 um\ :sup:`2`. This outline is fixed.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at the commit that the README names as the freeze commit.
+A later change to ``rtl/`` needs a reason from a report, a review or a failing
+test, and its commit message names it. The outline above stays fixed through
+such changes unless the change itself is about area.
 
 The macros stand in one row along the north edge, flush with it. From west to
 east: the two range buffers stacked as one column (R180, pins east), a 10 um
@@ -536,15 +544,22 @@ registers and arbiters at the channel mouths, the scorer and score output in
 the south-west beside the score port, and the ring node in the south centre by
 its pins.
 
-Signals use M1 to M7. M8 and M9 carry power only. The grid has M1 and M2 rails,
-sparse M5 and M6 straps, an M8 and M9 mesh (1.6 um straps or wider over the
-macro row), and M5 straps over each macro's M4 supply pins. The static drop
-budget is 2% of the supply on each rail at SS, with 3 mW per 256 x 128 macro
-and 2 mW per 256 x 64 macro, fed at flip-chip bumps 50 um apart on each rail.
+Signals use M1 to M7. M8 and M9 carry power only. The grid has M1 and M2
+rails, M5 straps 0.216 um wide and M6 straps every 5.4 um, M7 straps every
+10.8 um, and an M8 and M9 mesh of 1.6 um straps every 5.4 um, with M5 straps
+over each macro's M4 supply pins. The macro grid's halo is 0.5 um below each
+macro, so that the core M5 straps reach the ground rail of the row under it.
+The static drop budget is 2% of the supply on each rail at SS, with 3 mW per
+256 x 128 macro and 2 mW per 256 x 64 macro, fed at flip-chip bumps: each rail
+has 16 um bumps 50 um apart, the two arrays a quarter pitch either side of the
+die centre.
 
-The clock tree starts at ``clk`` on the west edge, with wires estimated on M5,
-and the SRAM clock pins hang on the register tree. Registers on port paths
-arrive within 30 ps of their mean.
+The clock tree starts at ``clk`` on the west edge, with wires estimated on M5.
+Each SRAM clock pin has a clock buffer of its own at the mouth of its pin
+channel, fed from the net above the nearest register leaf, so that the SRAM is
+clocked with its registers and its pin sees a short wire (design review R7).
+Registers on port paths arrive within 30 ps of the mean arrival of their
+clock; the flow moves those further off toward it after the tree is built.
 
 Scan
 ----

@@ -98,3 +98,14 @@ without taps and macros.
      - 51,674 before repair
      - 7,411
      - :doc:`route-1`
+   * - full-1
+     - 9876550
+     - GDS, full ``signoff run`` (detailed route capped at 3 iterations)
+     - -81 (sign-off, extracted)
+     - -2.06 (sign-off, 76 endpoints)
+     - -6.5 ps at FF (sign-off, 4 endpoints)
+     - 0 on every layer
+     - 1,687 router violations
+     - 51,745
+     - 7,477
+     - :doc:`full-1`
