@@ -156,7 +156,9 @@ about 20 minutes and ended ``SIGNOFF FAIL``: 22 checks passed, 7 failed
 judge (frozen, antenna, rebuilt, levels, faults). The record check failed only
 because ``runs/signoff.csv`` did not exist yet. Every miss now stands in
 ``signoff/pending``, and the run was repeated with ``--record``, which wrote
-``runs/signoff.csv``.
+``runs/signoff.csv`` (the record check is then N/A) and ended ``SIGNOFF OPEN
+rce (not signed off): 22 passed; open: routing, drc, lvs, slack, clocks,
+electrical``, with the same figures.
 
 .. list-table::
    :header-rows: 1

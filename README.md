@@ -21,7 +21,9 @@ took it from an empty build folder through scan, the clock tree, routing and
 GDS, and `signoff run signoff/rce.toml` ran in full on it: SIGNOFF FAIL, with 22 checks passed and 7 failed. Its
 detailed routing was capped at three iterations to fit the session and left
 1,687 violations, so the routing, DRC and LVS results judge an unfinished
-route. Every miss now stands in `signoff/pending` with its figure, and a second run with `--record` wrote `runs/signoff.csv`.
+route. Every miss now stands in `signoff/pending` with its figure, and the repeat of
+the run with `--record`, which wrote `runs/signoff.csv`, ended SIGNOFF OPEN
+(22 passed; open: routing, drc, lvs, slack, clocks, electrical).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
