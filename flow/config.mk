@@ -49,6 +49,9 @@ export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros.tcl
 export CHANNEL_WIDTH = 10
 export NORTH_STRIP = 5.4
+# Gap between the stacked macros of the west column, whose top pins would
+# otherwise meet the macro above within M4 spacing (ten M4 tracks)
+export MACRO_COLUMN_GAP = 0.48
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl

@@ -1,4 +1,10 @@
-# ECO on the kit update
+# ECO on the routed database
+#
+# Two stages run this script: the closure ECO, which repairs the last setup,
+# hold and slew misses of the base build on its own extraction with the
+# installed kit, and the kit-update ECO, which also replaces banned cells and
+# times with the updated views. Each changes sizes and buffers alone and
+# routes the touched nets incrementally.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 
@@ -267,14 +273,17 @@ set block [ord::get_db_block]
 source $::env(LAYER_PARASITICS_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
 
+# The closure ECO bans no cell, so it names no list
 set banned {}
-set file [open $::env(BANNED_CELLS)]
-foreach line [split [read $file] "\n"] {
-  if {[string trim $line] ne ""} {
-    lappend banned [string trim $line]
+if {[env_var_exists_and_non_empty BANNED_CELLS]} {
+  set file [open $::env(BANNED_CELLS)]
+  foreach line [split [read $file] "\n"] {
+    if {[string trim $line] ne ""} {
+      lappend banned [string trim $line]
+    }
   }
+  close $file
 }
-close $file
 puts "eco: [llength $banned] banned cells, [count_banned $block $banned] banned instances in the start database"
 
 set step ""
@@ -358,10 +367,19 @@ source $::env(FLOW_SCRIPTS)/guard_legalizer.tcl
 # Repair by sizing and buffering alone. Legalization can move a repair cell
 # far, off the macro row above all, so later rounds repair what the
 # previous legalization broke.
+# The margins (ECO_SETUP_MARGIN in ps, ECO_SLEW_MARGIN and ECO_CAP_MARGIN in
+# percent) leave room for the change that routing the touched nets brings.
 set repair_args {-skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose}
+set setup_margin $::env(SETUP_SLACK_MARGIN)
+if {[env_var_exists_and_non_empty ECO_SETUP_MARGIN]} {
+  set setup_margin $::env(ECO_SETUP_MARGIN)
+}
+set design_args {}
+append_env_var design_args ECO_SLEW_MARGIN -slew_margin 1
+append_env_var design_args ECO_CAP_MARGIN -cap_margin 1
 for {set round 1} {$round <= 3} {incr round} {
-  repair_design
-  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) {*}$repair_args
+  repair_design {*}$design_args
+  repair_timing -setup -setup_margin $setup_margin {*}$repair_args
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$repair_args
 
   # Lock every cell that the ECO left as it was

@@ -73,11 +73,15 @@ proc place {inst x y orientation} {
   $inst setPlacementStatus FIRM
 }
 
-# Place the range buffers as one column in the north-west corner, pins east
+# Place the range buffers as one column in the north-west corner, pins east.
+# Each macro's top pin lies 0.048 um under its edge, so a wire on it meets the
+# obstruction of an abutting macro above; the column leaves a gap between its
+# macros for that pin's wire.
+set gap $::env(MACRO_COLUMN_GAP)
 set y $row_top
 foreach inst $range_buffers {
   place $inst $core_left [expr {$y - $buffer_height}] R180
-  set y [microns [[$inst getBBox] yMin]]
+  set y [expr {[microns [[$inst getBBox] yMin]] - $gap}]
 }
 
 # Place the trig table under the range column, pins east

@@ -153,11 +153,14 @@ check [expr {[info exists strip_ys] && [dict size $strip_ys] >= $strip_rows}] \
 check [near [edge [dict get $banks 7] xMax] $core_right] \
   [format "bank 7 is flush with the core's east edge at %.3f um, so no pocket is left" $core_right]
 lassign $buffers upper lower
+set gap $::env(MACRO_COLUMN_GAP)
+set upper_gap [expr {[edge $upper yMin] - [edge $lower yMax]}]
+set lower_gap [expr {[edge $lower yMin] - [edge $trig yMax]}]
 check [expr {[near [edge $upper xMin] $core_left] && [near [edge $lower xMin] $core_left]
-    && [near [edge $lower yMax] [edge $upper yMin]]}] \
-  "range buffers stand as one column on the west edge"
-check [expr {[near [edge $trig xMin] $core_left] && [near [edge $trig yMax] [edge $lower yMin]]}] \
-  "trig table is on the west edge under the range column"
+    && $upper_gap >= $gap - 0.001 && $upper_gap <= $gap + 0.1}] \
+  [format "range buffers stand as one column on the west edge, %.3f um apart (wants %.3f)" $upper_gap $gap]
+check [expr {[near [edge $trig xMin] $core_left] && $lower_gap >= $gap - 0.001 && $lower_gap <= $gap + 0.1}] \
+  [format "trig table is on the west edge under the range column, %.3f um below it (wants %.3f)" $lower_gap $gap]
 
 # Channels between facing pin edges
 set walls [list [lindex $buffers 1] [dict get $banks 0]]

@@ -1,0 +1,44 @@
+# Closure ECO on the routed base, into flow variant closed
+#
+# The base build's detailed route changes the wires that global routing
+# estimated, so a few hold, setup and slew misses appear only on the
+# extraction of the routed database. This stage times the base's 6_final.odb
+# on its own extraction with the installed kit's Liberty at SS, TT and FF,
+# repairs by sizing and buffering alone, routes the touched nets
+# incrementally and writes fill, reports and GDS. Sign-off and the kit-update
+# ECO start from its 6_final.odb.
+
+CLOSURE_SOURCE = $(BUILD)/results/asap7/rce/base
+CLOSURE_RESULTS = $(BUILD)/results/asap7/rce/closed
+CLOSURE_SPEF = $(CLOSURE_RESULTS)/6_0_start.spef
+KIT_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+KIT_MACRO_LIBS = $(foreach name,fakeram_256x128 fakeram_256x64,$(KIT_LIB_DIR)/$(name).lib)
+KIT_LIBS = $(foreach family,AO INVBUF OA SEQ SIMPLE,$(foreach vt,LVT RVT SLVT, \
+  $(wildcard $(KIT_LIB_DIR)/asap7sc7p5t_$(family)_$(vt)_$(1)_nldm_2*.lib*))) $(KIT_MACRO_LIBS)
+CLOSURE_VIEWS = CORNERS='SS TT FF' 'SS_LIB_FILES=$(call KIT_LIBS,SS)' 'TT_LIB_FILES=$(call KIT_LIBS,TT)' \
+  'FF_LIB_FILES=$(call KIT_LIBS,FF)' 'LIB_FILES=$(call KIT_LIBS,SS)' \
+  RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules BANNED_CELLS=
+# Setup is repaired 10 ps beyond the target and slew 5% beyond the limit,
+# because routing the touched nets moves them again
+CLOSURE_MARGINS = ECO_SETUP_MARGIN=10 ECO_SLEW_MARGIN=5 ECO_CAP_MARGIN=5
+
+.PHONY: closure closure-repair closure-extract
+$(CLOSURE_SPEF): $(CLOSURE_SOURCE)/6_final.odb
+	$(RUN) FLOW_VARIANT=closed RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_closure_extract \
+	  $(CLOSURE_VIEWS) ECO_STEP=extract ECO_ODB=$(CLOSURE_SOURCE)/6_final.odb ECO_SPEF=$@
+
+closure-extract: $(CLOSURE_SPEF)
+
+closure: $(CLOSURE_SPEF)
+	$(RUN) FLOW_VARIANT=closed RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_closure \
+	  $(CLOSURE_VIEWS) $(CLOSURE_MARGINS) ECO_ODB=$(CLOSURE_SOURCE)/6_final.odb \
+	  ECO_SDC=$(CLOSURE_SOURCE)/6_final.sdc ECO_SPEF=$(CLOSURE_SPEF)
+	$(ORFS) FLOW_VARIANT=closed do-6_report
+	cp $(CLOSURE_RESULTS)/6_1_fill.sdc $(CLOSURE_RESULTS)/6_final.sdc
+	$(ORFS) FLOW_VARIANT=closed do-gds
+
+# The closure up to the router, which writes 6_0_repaired.odb for judging
+closure-repair: $(CLOSURE_SPEF)
+	$(RUN) FLOW_VARIANT=closed RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_closure_repair \
+	  $(CLOSURE_VIEWS) $(CLOSURE_MARGINS) ECO_STEP=repair ECO_ODB=$(CLOSURE_SOURCE)/6_final.odb \
+	  ECO_SPEF=$(CLOSURE_SPEF)
