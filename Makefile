@@ -162,12 +162,13 @@ clock-report-fault:
 	  exit 1; \
 	fi
 
-# Full build to GDS and the whole sign-off, then the project's own checks.
+# Full build to GDS, the closure ECO on the routed base (mk/closure.mk), and
+# the whole sign-off of the closed database, then the project's own checks.
 # Each step counts, as in CI; the signoff step passes on SIGNOFF PASS or
 # SIGNOFF OPEN (every miss on the pending list).
-FINAL = $(BUILD)/results/asap7/rce/base/6_final.odb
+FINAL = $(BUILD)/results/asap7/rce/closed/6_final.odb
 SIGNOFF_OUT ?= build/signoff/rce
-SIGNOFF_STEPS = flow-final bumps-check signoff-run scan-shift-final scan-shift-fault-final four-state four-state-fault \
+SIGNOFF_STEPS = flow-final closure bumps-check signoff-run scan-shift-final scan-shift-fault-final four-state four-state-fault \
   place-figures-final clock-report-final clock-report-fault-final
 
 .PHONY: signoff flow-final signoff-run scan-shift-final scan-shift-fault-final place-figures-final \
@@ -201,7 +202,7 @@ place-figures-final:
 	$(MAKE) --no-print-directory place-figures CHECK_ODB=$(FINAL)
 
 clock-report-final:
-	$(MAKE) --no-print-directory clock-report ODB=$(FINAL)
+	$(MAKE) --no-print-directory clock-report ODB=$(FINAL) SPEF=$(dir $(FINAL))6_final.spef
 
 clock-report-fault-final:
 	$(MAKE) --no-print-directory clock-report-fault ODB=$(FINAL)

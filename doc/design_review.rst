@@ -11,7 +11,9 @@ Entries R1 to R9 come from the first review of the plan, entries S1 to S5
 from a second review of the plan and the requirements, and entries P1 to P3
 from a review of the changed floorplan (north strip for the load-port
 registers, equal pin channels, seeded bank output registers and cloned clock
-gates), again against the requirements and the plan alone.
+gates), again against the requirements and the plan alone. Entry L1 comes
+from the sign-off of the first routed build of that floorplan (run
+closure-1), not from a review.
 
 .. list-table::
    :header-rows: 1
@@ -166,3 +168,14 @@ gates), again against the requirements and the plan alone.
        (y = 161.3 and 161.7 um on the die, read from the floorplan).
      - ``grid`` and ``ir`` in the full sign-off run; ``signoff run --early``
        in CI
+   * - L1
+     - The west column's three macros abut. Each fakeram's top pin lies
+       0.048 um under its edge, so the routed wire on it comes within M4
+       spacing of the obstruction of the macro above: closure-1's sign-off
+       found 2 M4 spacing markers at x = 18.87 um, which no router iteration
+       cleared.
+     - medium
+     - The column leaves 0.48 um (ten M4 tracks) between its macros
+       (``MACRO_COLUMN_GAP``); the specification gives the gap.
+     - ``check-floorplan`` (the gap, in CI); ``routing`` in the full sign-off
+       run

@@ -538,7 +538,10 @@ mouth. The pairs stand back to back, and the east bank of the last pair is
 flush with the core's east edge. The nine macro widths take 150.48 um of the
 224.802 um core, so each of the five channels is 14.86 um wide, which leaves
 no pocket beside the row. The trig table stands on the west edge under the
-range column (R180, pins east), facing beam setup. Channels are placement
+range column (R180, pins east), facing beam setup. The three macros of the
+west column stand 0.48 um (ten M4 tracks) apart: each one's top pin lies
+0.048 um under its edge, and against an abutting macro the wire on that pin
+breaks M4 spacing to the obstruction above. Channels are placement
 blockages up to the macro tops, and the channel mouths keep room for the SRAM
 inputs' hold buffers (about 50 ps at each pin).
 

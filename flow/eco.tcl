@@ -45,7 +45,15 @@ proc report_corners {stage} {
 # Read the functional constraints against the built tree. The port delays
 # count from the registers' mean clock arrival, which the SDC finds as it is
 # read, so it is read once the wires have their parasitics.
+#
+# The flow leaves the test ports free so that its repairs see the shift
+# paths. The ECO drops that, as the clock report does, and times the
+# functional mode as sign-off does, with the scan enable held low: the shift
+# hold checks between flops (QN to SI) are timed in that mode too, while a
+# free scan enable would have setup repair chase the clock gates' test
+# enable, which no mode of sign-off times at the core period.
 proc read_constraints {} {
+  unset -nocomplain ::env(TEST_PORTS_FREE)
   set ::clock_tree_built 1
   read_sdc $::env(FUNCTIONAL_SDC)
 }
@@ -357,6 +365,14 @@ if {[count_banned $block $banned]} {
   error "eco: banned instances are left after replacement"
 }
 
+# Bring the port registers back within reach of their clock's mean
+if {[env_var_exists_and_non_empty ECO_PORT_SKEW]} {
+  if {$spef eq ""} {
+    error "eco: the port-register step needs the start database's extraction"
+  }
+  source $::env(FLOW_SCRIPTS)/eco_port_skew.tcl
+}
+
 # Pad and guard the legalizer as the flow's own steps do
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
@@ -428,13 +444,26 @@ for {set round 1} {$round <= 3} {incr round} {
     }
   }
 
-  # Estimate the touched nets again at their legal places
+  # Estimate the touched nets again at their legal places. Clock nets, which
+  # only the port-register step changes, are estimated from placement as in
+  # that step.
+  set clock_nets {}
   foreach name [dict keys $touched] {
     set net [sta::find_net $name]
-    if {$net ne "NULL"} {
+    if {$net eq "NULL"} {
+      continue
+    }
+    if {[[$block findNet $name] getSigType] eq "CLOCK"} {
+      lappend clock_nets $net
+    } else {
       est::estimate_parasitic_net $net
     }
   }
+  est::set_parasitics_src placement
+  foreach net $clock_nets {
+    est::estimate_parasitic_net $net
+  }
+  est::set_parasitics_src global_routing
   sta::delays_invalid
   report_corners "after repair round $round"
   if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0} {
@@ -465,7 +494,11 @@ puts "eco: $changed instances changed ($added added, $removed removed, $resized 
 
 # Route the touched nets globally without their old wires
 puts "eco: wires removed from [destroy_wires $block [dict keys $touched]] of [dict size $touched] touched nets"
-global_route -end_incremental -resistance_aware
+# A fresh session's incremental router can end with a little overflow where
+# the new buffers crowd a channel mouth; the detailed router clears that, and
+# the report names the places
+global_route -end_incremental -resistance_aware -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion.rpt
 if {$spef eq ""} {
   estimate_parasitics -global_routing
   report_corners "after repair, on global-route estimates"

@@ -19,8 +19,10 @@ CLOSURE_VIEWS = CORNERS='SS TT FF' 'SS_LIB_FILES=$(call KIT_LIBS,SS)' 'TT_LIB_FI
   'FF_LIB_FILES=$(call KIT_LIBS,FF)' 'LIB_FILES=$(call KIT_LIBS,SS)' \
   RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules BANNED_CELLS=
 # Setup is repaired 10 ps beyond the target and slew 5% beyond the limit,
-# because routing the touched nets moves them again
-CLOSURE_MARGINS = ECO_SETUP_MARGIN=10 ECO_SLEW_MARGIN=5 ECO_CAP_MARGIN=5
+# because routing the touched nets moves them again.
+# Port registers beyond 35 ps of their clock's mean, against sign-off's 50 ps,
+# are moved behind a buffer of their own
+CLOSURE_MARGINS = ECO_SETUP_MARGIN=10 ECO_SLEW_MARGIN=5 ECO_CAP_MARGIN=5 ECO_PORT_SKEW=35
 
 .PHONY: closure closure-repair closure-extract
 $(CLOSURE_SPEF): $(CLOSURE_SOURCE)/6_final.odb
@@ -36,6 +38,7 @@ closure: $(CLOSURE_SPEF)
 	$(ORFS) FLOW_VARIANT=closed do-6_report
 	cp $(CLOSURE_RESULTS)/6_1_fill.sdc $(CLOSURE_RESULTS)/6_final.sdc
 	$(ORFS) FLOW_VARIANT=closed do-gds
+	cp $(CLOSURE_SOURCE)/scan_chains.txt $(CLOSURE_RESULTS)/scan_chains.txt
 
 # The closure up to the router, which writes 6_0_repaired.odb for judging
 closure-repair: $(CLOSURE_SPEF)

@@ -66,7 +66,7 @@ banned-count-fault: $(BANNED_LIST)
 # Liberty at SS, TT and FF and its raised capacitance. The start database is
 # first extracted with the kit's rules; ECO_SPEF empty times it on global-route
 # estimates instead. ECO_ROUTE_ITERATIONS caps the detailed route.
-ECO_SOURCE = $(BUILD)/results/asap7/rce/base
+ECO_SOURCE = $(BUILD)/results/asap7/rce/closed
 ECO_RESULTS = $(BUILD)/results/asap7/rce/eco
 ECO_SPEF ?= $(ECO_RESULTS)/6_0_start.spef
 ECO_ROUTE_ITERATIONS ?=

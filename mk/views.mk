@@ -1,8 +1,9 @@
 # Hand-off views
 
-# make views writes the views of the base database into build/views/base,
+# make views writes the views of the closed base database (flow variant
+# closed, the closure ECO's result) into build/views/closed,
 # make views VARIANT=eco those of the ECO into build/views/eco.
-VARIANT ?= base
+VARIANT ?= closed
 VIEWS = $(CURDIR)/build/views/$(VARIANT)
 VIEWS_WORK = $(CURDIR)/build/views/work/$(VARIANT)
 VIEWS_RESULTS = $(BUILD)/results/asap7/rce/$(VARIANT)
@@ -12,7 +13,7 @@ VIEWS_MODES = func shift
 
 # Sign-off's parasitics and drop reports are taken when its report names this
 # database; otherwise the views extract and solve the grid themselves.
-VIEWS_SIGNOFF ?= $(CURDIR)/build/signoff/$(if $(filter base,$(VARIANT)),rce,rce_$(VARIANT))
+VIEWS_SIGNOFF ?= $(CURDIR)/build/signoff/$(if $(filter closed,$(VARIANT)),rce,rce_$(VARIANT))
 
 # The ECO is timed and extracted with the updated kit's copies under build/kit
 VIEWS_KIT = $(if $(KIT_DIR),$(KIT_DIR),$(CURDIR)/build/kit)

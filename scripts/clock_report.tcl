@@ -3,6 +3,7 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source $::env(FLOW_SCRIPTS)/clock_arrivals.tcl
 
 set failures 0
 proc missing {text} {
@@ -59,39 +60,6 @@ foreach scene {slow fast} {
 report_worst_slack -max
 report_worst_slack -min
 
-# Return {corner ps} for a rising clock edge at a pin, halfway between its
-# early and its late arrival
-proc rise_arrivals {pin} {
-  set early {}
-  set late {}
-  set vertex [lindex [$pin vertices] 0]
-  foreach side {min max} {
-    set paths [$vertex path_iterator rise $side]
-    while {[$paths has_next]} {
-      set path [$paths next]
-      if {![regexp {^\d+ (\S+) \S+ (\S+) \^ \(clock prop\)} [$path tag] -> scene clock]} {
-        continue
-      }
-      set time [expr {[$path arrival] * 1e12}]
-      if {$side eq "min"} {
-        if {![dict exists $early $scene] || $time < [dict get $early $scene]} {
-          dict set early $scene $time
-        }
-      } elseif {![dict exists $late $scene] || $time > [dict get $late $scene]} {
-        dict set late $scene $time
-      }
-    }
-    $paths finish
-  }
-  set arrivals {}
-  dict for {scene time} $early {
-    if {[dict exists $late $scene]} {
-      dict set arrivals $scene [expr {($time + [dict get $late $scene]) / 2.0}]
-    }
-  }
-  return $arrivals
-}
-
 # Return the clock gate that a clock net hangs from, or nothing for a free net
 set gate_of_net {}
 proc clock_gate {net} {
@@ -132,113 +100,19 @@ proc statistics {values} {
   list [tcl::mathfunc::min {*}$values] [expr {$sum / [llength $values]}] [tcl::mathfunc::max {*}$values]
 }
 
-# Collect register clock pins by clock
-set registers {}
+# Collect register clock pins by clock, and the registers on port paths
+set defined {}
 foreach clock {clk ring_clk} {
   if {[get_clocks -quiet $clock] eq ""} {
     missing "clock $clock is not defined"
-    continue
-  }
-  foreach pin [all_registers -clock_pins -clock $clock] {
-    set inst [sta::sta_to_db_inst [$pin instance]]
-    if {![[$inst getMaster] isBlock]} {
-      dict set registers [$inst getName] [list $clock $pin $inst [get_full_name [$pin instance]]]
-    }
+  } else {
+    lappend defined $clock
   }
 }
+set registers [clock_registers $defined]
 puts "clock_report: [dict size $registers] registers"
-
-# Find registers that an input port reaches through logic alone
-# Clock ports, ports held by case analysis and ports without an input delay
-# start no timed path, so they are left out.
-set clock_ports {}
-foreach clock [all_clocks] {
-  foreach source [get_property $clock sources] {
-    lappend clock_ports [get_full_name $source]
-  }
-}
-set queue {}
-set untimed {}
-foreach port [all_inputs] {
-  set name [get_full_name $port]
-  set vertex [lindex [[sta::get_port_pin $port] vertices] 0]
-  set timed 0
-  set paths [$vertex path_iterator rise max]
-  while {[$paths has_next]} {
-    if {[regexp {^\d+ \S+ \S+ \S+ [v^] clk_src} [[$paths next] tag]]} {
-      set timed 1
-    }
-  }
-  $paths finish
-  if {$name in $clock_ports || $name in {rst_n ring_rst_n}} {
-    continue
-  } elseif {!$timed} {
-    dict set untimed [regsub {\[\d+\]$} $name {[*]}] 1
-    continue
-  }
-  lappend queue [[sta::sta_to_db_port $port] getNet]
-}
-puts "clock_report: input ports without a timed path: [dict keys $untimed]"
-set port_registers {}
-set visited {}
-while {[llength $queue]} {
-  set queue [lassign $queue net]
-  if {$net eq "NULL" || [dict exists $visited [$net getName]]} {
-    continue
-  }
-  dict set visited [$net getName] 1
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set master [$inst getMaster]
-    if {[dict exists $registers [$inst getName]]} {
-      dict set port_registers [$inst getName] input
-    } elseif {![$master isBlock] && ![string match ICG* [$master getName]]} {
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal]} {
-          lappend queue [$output getNet]
-        }
-      }
-    }
-  }
-}
-
-# Find registers that drive an output port through logic alone
-# The scan outputs are bounded only by a maximum delay outside shift mode, so
-# they have no budget against the clock mean and sign-off's functional count
-# leaves their registers out, as it does the resets' synchronizer stages.
-set queue {}
-foreach port [all_outputs] {
-  if {![string match scan_out* [get_full_name $port]]} {
-    lappend queue [[sta::sta_to_db_port $port] getNet]
-  }
-}
-set visited {}
-while {[llength $queue]} {
-  set queue [lassign $queue net]
-  if {$net eq "NULL" || [dict exists $visited [$net getName]]} {
-    continue
-  }
-  dict set visited [$net getName] 1
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set master [$inst getMaster]
-    if {[dict exists $registers [$inst getName]]} {
-      dict set port_registers [$inst getName] output
-    } elseif {![$master isBlock] && ![string match ICG* [$master getName]]} {
-      foreach input [$inst getITerms] {
-        if {[$input isInputSignal]} {
-          lappend queue [$input getNet]
-        }
-      }
-    }
-  }
-}
+set port_registers [port_registers $registers]
+puts "clock_report: input ports without a timed path: $::untimed_inputs"
 puts "clock_report: [dict size $port_registers] registers on port paths"
 
 # Report each clock at each corner

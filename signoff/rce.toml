@@ -5,8 +5,8 @@ patience = 4
 
 [files]
 synth = "build/rce/results/asap7/rce/base/1_2_yosys.v"
-odb = "build/rce/results/asap7/rce/base/6_final.odb"
-gds = "build/rce/results/asap7/rce/base/6_final.gds"
+odb = "build/rce/results/asap7/rce/closed/6_final.odb"
+gds = "build/rce/results/asap7/rce/closed/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -30,7 +30,7 @@ rcx = "build/kit/rcx_patterns.rules"
 
 # The ECO may size and buffer, and nothing else
 [frozen]
-start = "build/rce/results/asap7/rce/base/6_final.odb"
+start = "build/rce/results/asap7/rce/closed/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "logic"]
 reason = "the kit update is taken on the closed database without resynthesis or a new floorplan"
 
