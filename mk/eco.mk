@@ -82,8 +82,10 @@ $(ECO_RESULTS)/6_0_start.spef: $(ECO_SOURCE)/6_final.odb $(BANNED_LIST)
 	$(RUN) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco_extract $(ECO_VIEWS) \
 	  ECO_STEP=extract ECO_ODB=$(ECO_SOURCE)/6_final.odb ECO_SPEF=$@
 
+# The ECO repairs with the closure's margins and port-register step
+# (mk/closure.mk)
 eco: $(BANNED_LIST) $(ECO_SPEF)
-	$(RUN) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco $(ECO_VIEWS) \
+	$(RUN) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco $(ECO_VIEWS) $(CLOSURE_MARGINS) \
 	  ECO_ODB=$(ECO_SOURCE)/6_final.odb ECO_SDC=$(ECO_SOURCE)/6_final.sdc ECO_SPEF=$(ECO_SPEF) \
 	  ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS)
 	$(ORFS) FLOW_VARIANT=eco $(ECO_VIEWS) do-6_report
@@ -93,7 +95,7 @@ eco: $(BANNED_LIST) $(ECO_SPEF)
 # The ECO up to the router, which writes 6_0_repaired.odb for the checks
 .PHONY: eco-repair
 eco-repair: $(BANNED_LIST) $(ECO_SPEF)
-	$(RUN) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco_repair $(ECO_VIEWS) \
+	$(RUN) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco_repair $(ECO_VIEWS) $(CLOSURE_MARGINS) \
 	  ECO_STEP=repair ECO_ODB=$(ECO_SOURCE)/6_final.odb ECO_SPEF=$(ECO_SPEF)
 
 # The replacement step alone, on a copy with one banned cell of each kind
