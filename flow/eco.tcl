@@ -540,7 +540,9 @@ if {$available < 28} {
 
 # The router can stop with DRT-1231 on a pin of a net that the ECO did not
 # touch, whose old wire no longer meets an access point. Remove that net's
-# wire and route again.
+# wire and route again; the routing done so far stays in the database. On
+# closure-2 it stopped so twice, each time on one scan-enable pin, the
+# second time 50 minutes in.
 set attempt 1
 while {1} {
   puts "eco: detailed route, attempt $attempt"
@@ -559,7 +561,7 @@ while {1} {
       lappend nets [[$iterm getNet] getName]
     }
   }
-  if {![llength $nets] || $attempt == 3} {
+  if {![llength $nets] || $attempt == 6} {
     error "eco: detailed route failed: $message"
   }
   puts "eco: wires removed from [destroy_wires $block $nets] nets without pin access"
