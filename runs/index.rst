@@ -131,3 +131,14 @@ without taps and macros.
      - 52,573
      - 7,543
      - :doc:`closure-1`
+   * - closure-2
+     - 9876550
+     - GDS and closure ECO, full ``signoff run`` (clean checkout; base at 8f78240, ECO and checks at 1403736)
+     - +2.8 (sign-off, extracted; base before the ECO -47.2)
+     - 0.0 (sign-off)
+     - met: +22.9 SS, +16.1 TT, +7.6 FF func; +0.7 FF shift (sign-off)
+     - 0 on every layer (base)
+     - routing, DRC and LVS clean (sign-off)
+     - 51,884
+     - 7,480
+     - :doc:`closure-2`

@@ -9,59 +9,53 @@ block is one flat level, `rce`, in SystemVerilog, implemented in ASAP7 at
 1.0 GHz with OpenROAD-flow-scripts and the project's own Tcl hooks, with 11
 SRAM macros.
 
-![rce, run closure-1, cells coloured by unit](runs/closure-1-units.png)
+![rce, run closure-2, cells coloured by unit](runs/closure-2-units.png)
 
-The picture is the final database of run closure-1, with every standard cell
+The picture is the closed database of run closure-2, with every standard cell
 coloured by its unit and the macros named: the load-port registers in the
 strip over the macro row, the crossbar and bank logic at the channel mouths,
 the marchers below them and the scorer across the south. Its congestion map
-at global route is `runs/closure-1-congestion.png`.
+at global route is `runs/closure-2-congestion.png`.
 
 ## Status
 
-The design is **not signed off**. Full-1's sign-off findings led to a
-redesigned macro row: five equal 14.86 um pin channels with no pocket east of
-bank 7, a 5.4 um strip of rows over the macro row for the load-port
-registers, each bank's output registers seeded at its channel mouth, clock
-gates cloned for each group of at most 24 leaves, SRAMs clocked a tree level
-ahead of their registers, and port buffers on the stitched scan outputs.
+The base closure is **signed off**: `signoff run signoff/rce.toml` ends
+SIGNOFF PASS on the closed database of run closure-2 with `runs/signoff.csv`
+recorded from it (`--record`), after the full run of `make signoff` ended
+SIGNOFF OPEN with only the record open. Release 1.0 is **not** declared: the
+kit-update ECO, its sign-off and the hand-off views of both databases are not
+done.
 
-Run closure-1 built it with `make signoff` from a clean checkout of eb49831,
-with an uncapped detailed route, and `signoff run signoff/rce.toml` ran in
-full: SIGNOFF FAIL, 22 checks passed. DRC and LVS are clean, and clock-pin
-slew now passes. Still failing:
-
-- routing: 2 M4 markers where two stacked west-column macros meet;
-- setup: -40 ps in one marcher;
-- hold: -27 ps at SS and -25 ps at FF on the crossbar's write-data registers;
-- port-register skew: 54.2 ps against sign-off's 50 ps;
-- slew: 3 pins over the limit at SS;
-- the record of `runs/signoff.csv`.
-
-Each of these stands in `signoff/pending` with its figure. The closure ECO has
-not run. See `runs/closure-1.rst`.
+Closure-2 is the redesigned macro row of closure-1 with 0.48 um between the
+west column's macros, built from a clean clone with `make signoff`
+(`11 passed, 0 failed`). The base route ended with no violation; the closure
+ECO (`make closure`) then repaired the base's last misses on its own
+extraction (SS setup -47.2 to +2.8 ps, FF hold -3.6 to +7.6 ps, one slew pin)
+with 120 instances changed (94 added, 26 resized). Routing, DRC and LVS are
+clean, and every timing, clock, electrical, power, IR and verification check
+passes. See `runs/closure-2.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | 1.0 GHz | setup -40 ps at SS (14 endpoints, -0.32 ns) | closure-1, sign-off |
-| Hold, every mode and corner | no violation | -27 ps SS, -22 ps TT, -25 ps FF (13 to 40 endpoints) | closure-1, sign-off |
-| Shift mode at 100 MHz | no violation | setup +741 ps; hold as in func | closure-1, sign-off |
-| Particle latency, 60 beams of 64 cells, idle engine | < 1,000 cycles | 878 cycles | closure-1, sign-off bench |
-| Throughput, sustained | >= 0.5 steps per marcher per cycle | 0.597 | closure-1, sign-off bench |
-| Placed instances | about 50,000 | 52,573 cells and 11 macros (1,778 taps) | closure-1, `make place-figures` |
-| Utilization, cells, taps and macros over the core | 56% at 1.4 : 1 | 56% starting, 58.0% final; core 224.8 x 160.7 um, die 37,798 um2 | closure-1 |
-| SLVT share | at most 32% of cells | 9.0% | closure-1, `make place-figures` |
-| Static IR drop per rail | at most 2% | pass at the bump model | closure-1, sign-off |
-| Clock insertion and skew (aim about 300 ps, under 60 ps at SS) | project's aim | mean 386 ps, skew 134 ps at SS (full-1: 476 ps, 104 ps) | closure-1, `make clock-report` |
-| Clock-pin slew at TT | at most 60 ps | pass (full-1: 132.9 ps) | closure-1, sign-off |
-| Port registers near the mean | specification's 30 ps; sign-off's 50 ps | 54.2 ps at SS, 26 of 410 registers over | closure-1, sign-off |
-| Slew, capacitance, fanout | Liberty limits | 3 pins over 320 ps at SS (339 ps); none at TT, FF; scan outputs buffered | closure-1, sign-off |
-| Routing, DRC, LVS | clean | 2 router markers; DRC and LVS clean | closure-1, sign-off |
-| Crossings, equivalence, gate-level simulation | pass | pass | closure-1, sign-off |
-| Scan shift through all 16 chains | pass | pass | closure-1, `make scan-shift` |
-| Line and branch coverage | 90% | 100% and 100% | closure-1, sign-off; `make ci` |
-| Mutants caught | 85% of 30, 70% of 20 in control | 96.7% and 90% | closure-1, sign-off |
-| ECO on the kit update | zero banned cells, all targets | scripts written; 0 banned cells in full-1; repair before routing took SS setup from -95.7 to +0.3 ps on full-1 (estimates); no routed ECO | `make eco-repair` on full-1 |
+| Core clock, SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | 1.0 GHz | setup +2.8 ps at SS, +168.8 TT, +253.8 FF (base before the ECO: -47.2 ps) | closure-2, sign-off |
+| Hold, every mode and corner | no violation | func +22.9 / +16.1 / +7.6 ps at SS / TT / FF; shift +16.5 / +6.1 / +0.7 ps | closure-2, sign-off |
+| Shift mode at 100 MHz | no violation | setup +738 ps | closure-2, sign-off |
+| Particle latency, 60 beams of 64 cells, idle engine | < 1,000 cycles | 878 cycles | closure-2, sign-off bench |
+| Throughput, sustained | >= 0.5 steps per marcher per cycle | 0.597 | closure-2, sign-off bench |
+| Placed instances | about 50,000 | 51,884 cells and 11 macros (1,776 taps) | closure-2, `make place-figures` |
+| Utilization, cells, taps and macros over the core | 56% at 1.4 : 1 | 56% starting, 57.8% final; core 224.8 x 160.7 um, die 37,798 um2 | closure-2 |
+| SLVT share | at most 32% of cells | 9.2% | closure-2, `make place-figures` |
+| Static IR drop per rail | at most 2% | 0.95% at the bump model | closure-2, sign-off |
+| Clock insertion and skew (aim about 300 ps, under 60 ps at SS) | project's aim | mean 323 ps, skew 46.8 ps at SS | closure-2, `make clock-report` |
+| Clock-pin slew at TT | at most 60 ps | 21.5 ps | closure-2, sign-off |
+| Port registers near the mean | specification's 30 ps; sign-off's 50 ps | 30.3 ps at SS, 0 of 410 over sign-off's limit; 0.3 ps over the specification's | closure-2, sign-off |
+| Slew, capacitance, fanout | Liberty limits | 0 pins over; worst slew 292 ps against 320 at SS | closure-2, sign-off |
+| Routing, DRC, LVS | clean | clean | closure-2, sign-off |
+| Crossings, equivalence, gate-level simulation | pass | pass | closure-2, sign-off |
+| Scan shift through all 16 chains | pass | pass | closure-2, `make scan-shift` |
+| Line and branch coverage | 90% | 100% and 100% | closure-2, sign-off; `make ci` |
+| Mutants caught | 85% of 30, 70% of 20 in control | 96.7% and 90% | closure-2, sign-off |
+| ECO on the kit update | zero banned cells, all targets | not run on the closed database; 0 banned cells in full-1 | none |
 
 Closed:
 
@@ -70,29 +64,33 @@ Closed:
   and branch coverage at 100% in CI, and the functional and shift-mode
   constraints.
 - The flow from RTL to GDS with its floorplan, power grid, scan stitching,
-  clock tree with SRAM clock buffers, routing and the checks of each stage;
-  `make signoff` runs it and the whole sign-off with the project's own checks.
+  clock tree with SRAM clock buffers, routing and the checks of each stage,
+  and the closure ECO on the routed base (`make closure`); `make signoff`
+  runs them, the whole sign-off and the project's own checks.
 - The redesigned floorplan, reviewed against the requirements and the plan
-  (entries P1 to P3 of the design review), with its check in CI; routed to
-  GDS with DRC and LVS clean.
+  (entries P1 to P3 of the design review), with the west-column gap of entry
+  L1, and its check in CI.
 - Every clock-domain crossing and reset input listed with its scheme; the
   bump feed points for the drop check.
 - Hand-off views (`make views`) with their read-back check, tried on full-1,
-  and the integration notes in `doc/integration.rst`.
+  and the integration notes in `doc/integration.rst` (written for full-1).
 - The kit-update scripts: updated views with their own check, the banned-cell
   count, the ECO stage and its sign-off configuration `signoff/rce_eco.toml`.
 
 Open:
 
-- The closure ECO for the last setup, hold and slew misses, and a gap between
-  the stacked macros of the west column for the two router markers.
-- Clock skew of 134 ps at SS after routing, with 41 delay buffers in the
-  tree. The project's port-register count now takes the same 410 `clk` and
-  464 `ring_clk` registers as sign-off's functional item.
-- Hold buffers rose to 3,573, about half on scan-in pins, because the chains
-  are stitched before the clock gates are cloned.
-- The kit-update ECO's routed result, `signoff run signoff/rce_eco.toml`, the
-  views of closure-1 and release 1.0 are not done.
+- The kit-update ECO on the closed database, `signoff run
+  signoff/rce_eco.toml`, the views of the closed and ECO databases, the
+  integration notes for them and release 1.0 are not done.
+- The closure ECO's detailed route reports 1,378 violations that sign-off's
+  rule check does not find, and spends about an hour on iterations that
+  change nothing; the cause is not known.
+- The ECO times the functional mode only: shift-mode hold from the scan
+  inputs is +0.7 ps at FF, and SS setup +2.8 ps.
+- The port registers stand 30.3 ps from the mean at SS, within sign-off's
+  50 ps but 0.3 ps over the specification's 30 ps.
+- Range buffer 0's SRAM clock pin has 97.4 ps of slew at SS on the flow's
+  extraction (the TT limit passes).
 - The IR figure of sign-off comes from a bench activity without glitches and
   the macros' stated power only.
 
@@ -104,9 +102,11 @@ full-1 was built from it. The outline that
 224.802 x 160.650 um, die 229.122 x 164.970 um, 37,798 um2. A later change
 to `rtl/` needs a reason from a report, a review or a failing test.
 
-Figures in this file come from run closure-1 (`make signoff` on a clean
-checkout of eb49831) and its sign-off run, except where the table names
-another run; the run records in `runs/` give the report lines behind them.
+Figures in this file come from run closure-2 (`make signoff` in a clean
+clone: the base flow at 8f78240, the closure ECO, sign-off and checks at
+1403736, which changes no input of the base flow) and its sign-off runs,
+except where the table names another run; the run records in `runs/` give
+the report lines behind them.
 
 ## Tools
 
@@ -131,14 +131,16 @@ on a copy with one bank flipped, which must fail, and the scan shift
 simulation through all 16 chains with its copy of one chain cut short, which
 must fail.
 
-The full build and sign-off, from a clean checkout (about two and a half
-hours with eight threads; `NUM_CORES` sets the threads):
+The full build and sign-off, from a clean checkout (about four hours with
+eight threads in closure-2; `NUM_CORES` sets the threads):
 
     make signoff
 
-It runs the flow to GDS (`make finish`), checks the committed bump feed
-points against the floorplan, runs `signoff run signoff/rce.toml` in full, and
-then the project's own checks on the final database: the scan shift
+It runs the flow to GDS (`make finish`, flow variant `base`), then the
+closure ECO on the routed base (`make closure`, into flow variant `closed`),
+checks the committed bump feed points against the floorplan, runs
+`signoff run signoff/rce.toml` in full on the closed database, and then the
+project's own checks on that database: the scan shift
 simulation and its broken chain, the four-state reset simulation and its
 broken copy, the placement figures (utilization, SLVT share), and the clock
 report and its broken copy. Its last line counts the passed and failed steps.
@@ -157,10 +159,11 @@ Other targets:
 | `make bumps` | writes `signoff/rce.bumps.toml` from the floorplan |
 | `make ir-estimate` | OpenROAD's static drop estimate on the placed design, fed at every M9 strap |
 | `make unit-picture` | picture of a database with cells coloured by unit (`ODB=`, `OUT=`) |
-| `make views`, `views-check` | hand-off views of the base or `VARIANT=eco`, and their read-back check |
+| `make closure`, `closure-repair` | closure ECO on the routed base into the `closed` flow variant; `closure-repair` stops before the router |
+| `make views`, `views-check` | hand-off views of the closed base or `VARIANT=eco`, and their read-back check |
 | `make kit-update` | the kit update's Liberty, extraction rules and layer RC under `build/kit` |
 | `make banned-count` | banned instances of a database (`ODB=`) |
-| `make eco`, `eco-check` | kit-update ECO on the routed base into the `eco` flow variant, and its SRAM and banned-cell check |
+| `make eco`, `eco-check` | kit-update ECO on the closed base into the `eco` flow variant, and its SRAM and banned-cell check |
 
 `build/` is where every result goes; nothing in it is committed.
 
