@@ -18,7 +18,13 @@ simulation, bench, coverage and mutants. ``make signoff`` ended
 ``11 passed, 0 failed`` after 166 minutes (eight threads; the base step was
 already up to date, so the time is the closure ECO's and the checks').
 
-@@RECORD@@
+With the record row taken off the pending list, ``signoff run
+signoff/rce.toml --record -j 7`` on the same closed database (same clone,
+pending list empty) wrote ``runs/signoff.csv`` and ended::
+
+   SIGNOFF PASS rce: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+``runs/signoff.csv`` is that run's output, committed as written.
 
 Changes against closure-1
 -------------------------

@@ -1,16 +1,16 @@
 name,figure,value
 rce,bench_particle_cycles,878
 rce,bench_steps_per_marcher_cycle,0.597
-rce,cell_area_um2,7477.25
+rce,cell_area_um2,7479.9
 rce,core_area_um2,36114.4
 rce,die_area_um2,37798.3
 rce,excepted_endpoints,1496
 rce,exceptions,23
-rce,hold_slack_ns,-0.006472
+rce,hold_slack_ns,0.000652
 rce,max_delays_ns,1
 rce,period_ns,1
-rce,power_mw,73.2377
-rce,setup_slack_ns,-0.080962
+rce,power_mw,72.9714
+rce,setup_slack_ns,0.00275
 rce,synth_cells,47887
-rce,timed_endpoints,32126
-rce,wire_length_um,607571
+rce,timed_endpoints,32496
+rce,wire_length_um,506456
