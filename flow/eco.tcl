@@ -538,6 +538,29 @@ if {$available < 28} {
   error "eco: detailed routing needs 28 GB of free memory"
 }
 
+# The tree's nets carry the non-default rule of double spacing (CTS_NDR_*).
+# Read back from a routed database, their pin shapes on M1 and M2 break that
+# rule against the cells' own shapes and the rails, though they meet the
+# technology's rules: a fresh router on the unchanged routed database of
+# ORFS's own gcd reported 4 such markers, all on clknet_0_clk, and 0 with the
+# rule taken off. On closure-2 the router reported 1,378 of them and spent
+# an hour on them without a change. A net whose wires the ECO keeps therefore
+# loses the rule, and a net that is routed anew keeps it.
+set ndr_dropped 0
+set ndr_kept 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] eq "NULL"} {
+    continue
+  }
+  if {[$net getWire] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ndr_dropped
+  } else {
+    incr ndr_kept
+  }
+}
+puts "eco: non-default rule taken off $ndr_dropped routed nets, kept on $ndr_kept nets routed anew"
+
 # The router can stop with DRT-1231 on a pin of a net that the ECO did not
 # touch, whose old wire no longer meets an access point. Remove that net's
 # wire and route again; the routing done so far stays in the database. On
