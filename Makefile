@@ -162,17 +162,21 @@ clock-report-fault:
 	  exit 1; \
 	fi
 
-# Full build to GDS, the closure ECO on the routed base (mk/closure.mk), and
-# the whole sign-off of the closed database, then the project's own checks.
-# Each step counts, as in CI; the signoff step passes on SIGNOFF PASS or
-# SIGNOFF OPEN (every miss on the pending list).
+# Full build to GDS, the closure ECO on the routed base (mk/closure.mk), the
+# whole sign-off of the closed database and the project's own checks, then the
+# kit-update ECO (mk/eco.mk) with its checks and sign-off. Each step counts,
+# as in CI; a signoff step passes on SIGNOFF PASS or SIGNOFF OPEN (every miss
+# on the pending list).
 FINAL = $(BUILD)/results/asap7/rce/closed/6_final.odb
+ECO_FINAL = $(BUILD)/results/asap7/rce/eco/6_final.odb
 SIGNOFF_OUT ?= build/signoff/rce
+SIGNOFF_ECO_OUT ?= build/signoff/rce_eco
 SIGNOFF_STEPS = flow-final closure bumps-check signoff-run scan-shift-final scan-shift-fault-final four-state four-state-fault \
-  place-figures-final clock-report-final clock-report-fault-final
+  place-figures-final clock-report-final clock-report-fault-final \
+  kit-update-fault banned-count-final eco eco-check eco-check-fault signoff-run-eco scan-shift-eco
 
 .PHONY: signoff flow-final signoff-run scan-shift-final scan-shift-fault-final place-figures-final \
-  clock-report-final clock-report-fault-final
+  clock-report-final clock-report-fault-final banned-count-final signoff-run-eco scan-shift-eco
 signoff:
 	@passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
@@ -192,8 +196,18 @@ flow-final:
 signoff-run:
 	signoff run signoff/rce.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)
 
+signoff-run-eco:
+	signoff run signoff/rce_eco.toml -j $(NUM_CORES) --out $(SIGNOFF_ECO_OUT)
+
 scan-shift-final:
 	$(MAKE) --no-print-directory scan-shift ODB=$(FINAL)
+
+scan-shift-eco:
+	$(MAKE) --no-print-directory scan-shift ODB=$(ECO_FINAL) SCAN_SHIFT_OUT=build/scan-sim-eco
+
+# The closed database before the kit update holds no banned instance
+banned-count-final:
+	$(MAKE) --no-print-directory banned-count ODB=$(FINAL)
 
 scan-shift-fault-final:
 	$(MAKE) --no-print-directory scan-shift-fault ODB=$(FINAL)

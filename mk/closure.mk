@@ -31,14 +31,19 @@ $(CLOSURE_SPEF): $(CLOSURE_SOURCE)/6_final.odb
 
 closure-extract: $(CLOSURE_SPEF)
 
-closure: $(CLOSURE_SPEF)
+# The GDS is written last, so it stands for the whole stage
+ECO_SCRIPTS = flow/eco.tcl flow/eco_port_skew.tcl flow/clock_arrivals.tcl flow/padding.tcl flow/guard_legalizer.tcl
+
+closure: $(CLOSURE_RESULTS)/6_final.gds
+
+$(CLOSURE_RESULTS)/6_final.gds: $(CLOSURE_SPEF) $(ECO_SCRIPTS)
 	$(RUN) FLOW_VARIANT=closed RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_closure \
 	  $(CLOSURE_VIEWS) $(CLOSURE_MARGINS) ECO_ODB=$(CLOSURE_SOURCE)/6_final.odb \
 	  ECO_SDC=$(CLOSURE_SOURCE)/6_final.sdc ECO_SPEF=$(CLOSURE_SPEF)
 	$(ORFS) FLOW_VARIANT=closed do-6_report
 	cp $(CLOSURE_RESULTS)/6_1_fill.sdc $(CLOSURE_RESULTS)/6_final.sdc
-	$(ORFS) FLOW_VARIANT=closed do-gds
 	cp $(CLOSURE_SOURCE)/scan_chains.txt $(CLOSURE_RESULTS)/scan_chains.txt
+	$(ORFS) FLOW_VARIANT=closed do-gds
 
 # The closure up to the router, which writes 6_0_repaired.odb for judging
 closure-repair: $(CLOSURE_SPEF)

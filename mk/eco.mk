@@ -84,12 +84,15 @@ $(ECO_RESULTS)/6_0_start.spef: $(ECO_SOURCE)/6_final.odb $(BANNED_LIST)
 
 # The ECO repairs with the closure's margins and port-register step
 # (mk/closure.mk)
-eco: $(BANNED_LIST) $(ECO_SPEF)
+eco: $(ECO_RESULTS)/6_final.gds
+
+$(ECO_RESULTS)/6_final.gds: $(BANNED_LIST) $(ECO_SPEF) $(ECO_SCRIPTS)
 	$(RUN) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco $(ECO_VIEWS) $(CLOSURE_MARGINS) \
 	  ECO_ODB=$(ECO_SOURCE)/6_final.odb ECO_SDC=$(ECO_SOURCE)/6_final.sdc ECO_SPEF=$(ECO_SPEF) \
 	  ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS)
 	$(ORFS) FLOW_VARIANT=eco $(ECO_VIEWS) do-6_report
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	cp $(ECO_SOURCE)/scan_chains.txt $(ECO_RESULTS)/scan_chains.txt
 	$(ORFS) FLOW_VARIANT=eco do-gds
 
 # The ECO up to the router, which writes 6_0_repaired.odb for the checks
