@@ -527,16 +527,26 @@ if {[env_var_exists_and_non_empty ECO_ROUTE_ITERATIONS]} {
 }
 lappend route_args -verbose 1 -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt
 
-# The router needs about 25 GB on this block, so it does not start short of
-# 28 GB of free memory
-set meminfo [open /proc/meminfo]
-regexp {MemAvailable:\s+(\d+)} [read $meminfo] -> available
-close $meminfo
-set available [expr {$available / 1048576.0}]
-puts [format "eco: %.1f GB of memory available" $available]
-if {$available < 28} {
-  error "eco: detailed routing needs 28 GB of free memory"
+# The router needs about 25 GB on this block, so it waits up to an hour for
+# 28 GB of free memory, as when a sign-off run shares the machine
+proc available_memory {} {
+  set meminfo [open /proc/meminfo]
+  regexp {MemAvailable:\s+(\d+)} [read $meminfo] -> available
+  close $meminfo
+  return [expr {$available / 1048576.0}]
 }
+set waited 0
+while {[available_memory] < 28} {
+  if {$waited >= 60} {
+    error "eco: detailed routing needs 28 GB of free memory"
+  }
+  if {$waited == 0} {
+    puts [format "eco: %.1f GB of memory available, waiting for 28" [available_memory]]
+  }
+  after 60000
+  incr waited
+}
+puts [format "eco: %.1f GB of memory available after %d min" [available_memory] $waited]
 
 # The tree's nets carry the non-default rule of double spacing (CTS_NDR_*).
 # Read back from a routed database, their pin shapes on M1 and M2 break that
