@@ -339,9 +339,16 @@ remove_fillers
 
 # Guides are normally kept in the database. Without them, route the whole
 # design globally, so that the changed nets are routed against real usage.
+# The closed database's guides stopped the resizer (RSZ-0074, a route that
+# reaches one of a net's pins), so the kit-update ECO sets ECO_GLOBAL_ROUTE
+# and routes globally afresh.
 if {![grt::have_routes]} {
   puts "eco: the database holds no global routes, so the design is routed globally first"
   global_route
+} elseif {[env_var_exists_and_non_empty ECO_GLOBAL_ROUTE]} {
+  puts "eco: the design is routed globally afresh"
+  global_route -resistance_aware -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/6_eco_start_congestion.rpt
 }
 global_route -start_incremental
 

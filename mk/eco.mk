@@ -84,10 +84,14 @@ $(ECO_RESULTS)/6_0_start.spef: $(ECO_SOURCE)/6_final.odb $(BANNED_LIST)
 
 # The ECO repairs with the closure's margins and port-register step
 # (mk/closure.mk)
+# The closed database's guides stop the resizer (RSZ-0074), so the ECO routes
+# globally afresh before it starts
+ECO_START = ECO_GLOBAL_ROUTE=1
+
 eco: $(ECO_RESULTS)/6_final.gds
 
 $(ECO_RESULTS)/6_final.gds: $(BANNED_LIST) $(ECO_SPEF) $(ECO_SCRIPTS)
-	$(RUN) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco $(ECO_VIEWS) $(CLOSURE_MARGINS) \
+	$(RUN) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco $(ECO_VIEWS) $(CLOSURE_MARGINS) $(ECO_START) \
 	  ECO_ODB=$(ECO_SOURCE)/6_final.odb ECO_SDC=$(ECO_SOURCE)/6_final.sdc ECO_SPEF=$(ECO_SPEF) \
 	  ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS)
 	$(ORFS) FLOW_VARIANT=eco $(ECO_VIEWS) do-6_report
@@ -98,7 +102,7 @@ $(ECO_RESULTS)/6_final.gds: $(BANNED_LIST) $(ECO_SPEF) $(ECO_SCRIPTS)
 # The ECO up to the router, which writes 6_0_repaired.odb for the checks
 .PHONY: eco-repair
 eco-repair: $(BANNED_LIST) $(ECO_SPEF)
-	$(RUN) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco_repair $(ECO_VIEWS) $(CLOSURE_MARGINS) \
+	$(RUN) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco_repair $(ECO_VIEWS) $(CLOSURE_MARGINS) $(ECO_START) \
 	  ECO_STEP=repair ECO_ODB=$(ECO_SOURCE)/6_final.odb ECO_SPEF=$(ECO_SPEF)
 
 # The replacement step alone, on a copy with one banned cell of each kind
