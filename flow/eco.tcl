@@ -337,6 +337,15 @@ if {[info exists ::env(ECO_SPEF)] && [file exists $::env(ECO_SPEF)]} {
 # Take out the filler, so that new and resized cells find room
 remove_fillers
 
+# Changed nets are estimated from their global routes, or with
+# ECO_ESTIMATE=placement from their placement: on the closed database the
+# resizer could not build trees from global routes (RSZ-0074, a route that
+# reaches one of a net's two pins), on its guides and on fresh ones alike.
+set ::eco_estimate global_routing
+if {[env_var_exists_and_non_empty ECO_ESTIMATE]} {
+  set ::eco_estimate $::env(ECO_ESTIMATE)
+}
+
 # Guides are normally kept in the database. Without them, route the whole
 # design globally, so that the changed nets are routed against real usage.
 # The closed database's guides stopped the resizer (RSZ-0074, a route that
@@ -360,7 +369,7 @@ if {$spef eq ""} {
   read_constraints
   report_corners "before the ECO, on global-route estimates"
 } else {
-  est::set_parasitics_src global_routing
+  est::set_parasitics_src $::eco_estimate
 }
 
 # Record the design before any change
@@ -470,7 +479,7 @@ for {set round 1} {$round <= 3} {incr round} {
   foreach net $clock_nets {
     est::estimate_parasitic_net $net
   }
-  est::set_parasitics_src global_routing
+  est::set_parasitics_src $::eco_estimate
   sta::delays_invalid
   report_corners "after repair round $round"
   if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0} {

@@ -74,7 +74,7 @@ proc port_estimate {nets} {
   foreach net $nets {
     est::estimate_parasitic_net [sta::find_net [$net getName]]
   }
-  est::set_parasitics_src global_routing
+  est::set_parasitics_src $::eco_estimate
   # Update the arrivals that the path iterators read. The estimate marks the
   # net's delays stale itself, so the update is incremental (a full update
   # after each try gave the same choices at 60 times the time).
