@@ -142,3 +142,14 @@ without taps and macros.
      - 51,884
      - 7,480
      - :doc:`closure-2`
+   * - closure-3
+     - 9876550
+     - GDS and closure ECO, full ``signoff run`` (clean build folder; base at 70f772a, ECO and checks at 0ce682b)
+     - +0.9 (sign-off, extracted; base before the ECO -47.2)
+     - 0.0 (sign-off)
+     - met: +22.6 SS, +16.3 TT, +7.8 FF func; +0.9 FF shift (sign-off)
+     - 0 on every layer (base)
+     - routing, DRC and LVS clean (sign-off)
+     - 51,884
+     - 7,480
+     - :doc:`closure-3`
