@@ -39,10 +39,11 @@ VIEWS_FILES = $(VIEWS)/rce.gds $(VIEWS)/rce.lef $(VIEWS)/rce.v $(VIEWS)/rce_phys
 views: $(VIEWS)/README
 	@echo "views: $(VARIANT) views in $(VIEWS)"
 
-# Routed GDS
-$(VIEWS)/rce.gds: $(VIEWS_RESULTS)/6_final.gds
+# Routed GDS. The views name the database rather than the GDS, which is the
+# closure's and the ECO's own target, so that they never start a rebuild.
+$(VIEWS)/rce.gds: $(VIEWS_ODB)
 	mkdir -p $(@D)
-	cp $< $@
+	cp $(VIEWS_RESULTS)/6_final.gds $@
 
 # Scan chain order, as the flow stitched it
 $(VIEWS)/rce_scan_chains.txt: $(VIEWS_RESULTS)/scan_chains.txt
