@@ -11,11 +11,12 @@ the SoC. The ports and their behaviour are specified in the Satinwood-RCE
 interface specification, and the algorithm, clocks and floorplan in the
 Satinwood-RCE specification.
 
-The block is not signed off. The views that these notes describe come from
-run full-1, whose detailed route was stopped after three iterations with
-1,687 router markers at one spot east of bank 7, and whose setup misses by
-81 ps at SS (see the open items at the end). You can use them to floorplan
-the SoC and to time it, but not to tape out.
+The block comes in two databases, both signed off at the specification's
+limits (release 1.0): the closed base, built on the installed kit, and the
+kit-update ECO, built from it for the late release of the kit. Use the ECO's
+views for the SoC. The base's views are handed over too, for comparison and
+for a top that is still timed on the installed kit. Both have the same
+outline, pins, supply straps and SRAM placement.
 
 Outline and pins
 ----------------
@@ -31,12 +32,11 @@ The signal pins are on three edges: pose, score, ``clk`` and ``rst_n`` on the
 west edge on M4, the range and tile load ports on the north edge on M5, and
 the ring, test and ``ring_clk`` pins on the south edge on M5. The east edge
 has no pins. Each pin is 0.024 um wide and reaches 0.084 um into the block.
-The table below is generated from the routed database of full-1 by
+The table below is generated from the closed database by
 ``scripts/pin_table.tcl`` (``make pin-table``), which also writes the
 position of each pin into ``rce_pins.tsv`` among the views. Positions are
 the pin centres along their edge, y from the south edge and x from the west
-edge. Run it again after each new database, because the floorplan is still
-being changed.
+edge. The kit-update ECO keeps every pin where it is.
 
 .. list-table::
    :header-rows: 1
@@ -52,133 +52,133 @@ being changed.
      - 48
      - west
      - M4
-     - y = 10.476 to 15.180, bits interleaved
+     - y = 7.884 to 12.588, bits interleaved
    * - ``score_valid``
      - out
      - 1
      - west
      - M4
-     - y = 12.876
+     - y = 10.284
    * - ``score_ready``
      - in
      - 1
      - west
      - M4
-     - y = 13.164
+     - y = 10.572
    * - ``clk``
      - in
      - 1
      - west
      - M4
-     - y = 18.348
+     - y = 15.180
    * - ``rst_n``
      - in
      - 1
      - west
      - M4
-     - y = 18.444
+     - y = 15.276
    * - ``pose_data[63:0]``
      - in
      - 64
      - west
      - M4
-     - y = 28.524 to 34.764, bits interleaved
-   * - ``pose_ready``
-     - out
-     - 1
-     - west
-     - M4
-     - y = 29.772
+     - y = 22.092 to 28.332, bits interleaved
    * - ``pose_valid``
      - in
      - 1
      - west
      - M4
-     - y = 34.476
+     - y = 25.260
+   * - ``pose_ready``
+     - out
+     - 1
+     - west
+     - M4
+     - y = 27.564
    * - ``range_data[63:0]``
      - in
      - 64
      - north
      - M5
-     - x = 12.588 to 18.828, bits interleaved
+     - x = 2.412 to 18.828, bits interleaved
    * - ``range_valid``
      - in
      - 1
      - north
      - M5
-     - x = 15.756
+     - x = 17.388
    * - ``range_ready``
      - out
      - 1
      - north
      - M5
-     - x = 18.060
+     - x = 17.772
    * - ``tile_data[139:0]``
      - in
      - 140
      - north
      - M5
-     - x = 142.284 to 202.572, bits interleaved
+     - x = 34.188 to 224.556, bit 0 lowest
    * - ``tile_valid``
      - in
      - 1
      - north
      - M5
-     - x = 184.620
+     - x = 109.356
    * - ``tile_ready``
      - out
      - 1
      - north
      - M5
-     - x = 184.716
+     - x = 109.548
    * - ``scan_in[15:0]``
      - in
      - 16
      - south
      - M5
-     - x = 2.220 to 212.076, bits interleaved
-   * - ``scan_out[15:0]``
-     - out
-     - 16
-     - south
-     - M5
-     - x = 17.100 to 211.980, bits interleaved
+     - x = 2.220 to 211.980, bits interleaved
    * - ``scan_en``
      - in
      - 1
      - south
      - M5
-     - x = 21.420
-   * - ``ring_in_data[15:0]``
-     - in
-     - 16
-     - south
-     - M5
-     - x = 58.380 to 61.548, bits interleaved
-   * - ``ring_out_data[15:0]``
+     - x = 2.892
+   * - ``scan_out[15:0]``
      - out
      - 16
      - south
      - M5
-     - x = 58.476 to 61.644, bits interleaved
-   * - ``ring_out_valid``
-     - out
-     - 1
-     - south
-     - M5
-     - x = 59.052
-   * - ``ring_in_valid``
-     - in
-     - 1
-     - south
-     - M5
-     - x = 60.588
+     - x = 17.100 to 222.540, bits interleaved
    * - ``ring_rst_n``
      - in
      - 1
      - south
      - M5
-     - x = 61.068
+     - x = 58.380
+   * - ``ring_in_data[15:0]``
+     - in
+     - 16
+     - south
+     - M5
+     - x = 58.476 to 61.644, bits interleaved
+   * - ``ring_out_data[15:0]``
+     - out
+     - 16
+     - south
+     - M5
+     - x = 58.572 to 61.548, bits interleaved
+   * - ``ring_in_valid``
+     - in
+     - 1
+     - south
+     - M5
+     - x = 60.492
+   * - ``ring_out_valid``
+     - out
+     - 1
+     - south
+     - M5
+     - x = 60.972
    * - ``ring_clk``
      - in
      - 1
@@ -190,7 +190,7 @@ being changed.
      - 1
      - south
      - M5
-     - x = 80.748
+     - x = 98.220
 
 The bits of each bus are interleaved with those of the next bus on the same
 stretch of edge, in the order that the pin placer chose, so take each bit's
@@ -210,14 +210,14 @@ Clocks
    * - ``clk``
      - 1.0 ns
      - 10 ns
-     - 476 ps / 276 ps
+     - 324 ps / 188 ps
    * - ``ring_clk``
      - 10 ns, asynchronous to ``clk``
      - 10 ns
-     - 143 ps at SS
+     - 131 ps / 70 ps
 
 The insertion delays are the mean arrival at the registers in the clock
-report of the routed database. All crossings between the two clocks are
+report of the closed database (``make clock-report``). All crossings between the two clocks are
 inside the block, through two-flop synchronizers on request and acknowledge
 levels, with the data held by the sending side. The block's SDC
 bounds these paths to one ``clk`` period and removes their hold checks, so
@@ -276,8 +276,8 @@ clock's arrival at the block's port registers, not from the clock pin.
      - 10 fF
 
 The minimum delays are 0. Each input is driven by a ``BUFx2_ASAP7_75t_R``
-in the block's timing. The registers on port paths arrive within 42 ps of
-their mean at SS (the clock report of full-1), and the SDC counts each budget
+in the block's timing. The registers on port paths arrive within 29.8 ps of
+their mean at SS and 30.5 ps at FF (sign-off of the closed database), and the SDC counts each budget
 from the arrival at one register chosen near the mean. The standalone SDC
 among the views holds those arrivals as numbers, one file for each corner:
 
@@ -288,17 +288,17 @@ among the views holds those arrivals as numbers, one file for each corner:
      - ``clk``, early / late
      - ``ring_clk``, early / late
    * - SS
-     - 444.1 / 508.2 ps
-     - 131.5 / 154.3 ps
+     - 299.4 / 347.8 ps
+     - 120.5 / 141.0 ps
    * - TT
-     - 329.2 / 375.5 ps
-     - 94.2 / 109.2 ps
+     - 222.8 / 257.9 ps
+     - 86.6 / 100.5 ps
    * - FF
-     - 265.0 / 301.5 ps
-     - 72.9 / 84.5 ps
+     - 181.0 / 206.6 ps
+     - 67.6 / 78.4 ps
 
 An input's maximum delay in that SDC is its budget plus the late arrival
-(908.2 ps for ``pose_data`` at SS), and an output's is its budget minus it.
+(747.8 ps for ``pose_data`` at SS), and an output's is its budget minus it.
 Every valid and ready is registered on both sides, and no combinational path
 runs from an input port to an output port, so you can abut the block to the
 localization core without retiming.
@@ -319,22 +319,26 @@ that this gives on the straps are listed in ``signoff/rce.bumps.toml``
 least at those points. The static drop limit is 2% of the supply on each
 rail at SS, with the SRAMs at 3 mW per 256 x 128 and 2 mW per 256 x 64. The
 block is the only level of the hierarchy, so it takes the whole 2%. Sign-off
-on full-1 measured:
+measured:
 
 .. list-table::
    :header-rows: 1
 
    * - Rail
-     - Worst static drop
-     - Share of the 2% budget
+     - Closed base
+     - ECO
+     - Share of the 2% budget (ECO)
    * - ``VDD``
-     - 5.18 mV, 0.82% of 0.63 V
-     - 41%
+     - 6.00 mV, 0.95% of 0.63 V
+     - 6.06 mV, 0.96%
+     - 48%
    * - ``VSS``
-     - 4.38 mV, 0.70%
-     - 35%
+     - 3.97 mV, 0.63%
+     - 3.97 mV, 0.63%
+     - 32%
 
-Those figures rest on 73.2 mW at SS from the bench workload, of which 61.2 mW
+Those figures rest on 73.0 mW (base) and 73.1 mW (ECO) at SS from the bench
+workload, of which 61.2 mW
 is the macros' stated power, and leave out glitch power. The drop of the
 package and of any grid above the block is not in them.
 
@@ -363,8 +367,8 @@ To shift:
 
 In functional mode hold ``scan_en`` and ``test_mode`` at 0. ``make
 scan-shift`` flushes a pattern through all 16 chains of the routed netlist in
-Icarus, and passed on full-1. No capture patterns or ATPG come with the
-block.
+Icarus, and passed on the closed database and on the ECO's. No capture
+patterns or ATPG come with the block.
 
 Register ring and software
 --------------------------
@@ -414,7 +418,7 @@ the block. The models:
   one and two times the budget's load. ``make views-check`` times each data
   port's setup and hold through the model in a fresh sta and compares it with
   the flat block. At the budget's load they agree within 0.01 ps, and at three
-  times the load within 1.2 ps.
+  times the load within 1.4 ps (both databases).
 
 The SDC files stand alone. They need only the netlist and the Liberty of the
 corner, since the helper that the project's constraints source is resolved
@@ -425,20 +429,45 @@ ECO on the kit update
 
 A late release of the kit bans the full- and half-adder cells and every XOR
 and XNOR below x1, and raises wire capacitance by 8% on M1 to M3 and by 5%
-on M4 to M7. It is taken by an ECO on the routed database (``make eco``),
-which keeps the floorplan, the SRAM placement and the pins, so the outline,
-pin table and supply straps above stay as they are. The ECO's figures (the
-instances it changed, its slack and its drop) will follow from the ECO run,
-and none are given here yet. ``make views VARIANT=eco`` writes its views into
-``build/views/eco/``, timed and extracted with the updated kit.
+on M4 to M7. It is taken by an ECO on the closed database (``make eco``),
+which sizes and buffers only and keeps the floorplan, the SRAM placement and
+the pins, so the outline, pin table and supply straps above stay as they
+are. The closed database held no banned instance, because synthesis maps no
+adder cell and the flow never used the cells below x1. At the new
+capacitance it missed setup at SS by 18.5 ps on 7 endpoints of the marchers'
+step. The ECO changed 58 instances:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Count
+   * - cells added (3 slew, 4 setup and 6 hold buffers)
+     - 13
+   * - cells removed
+     - 0
+   * - cells resized (4 to a larger drive, 41 to a faster Vt)
+     - 45
+   * - cells moved
+     - 0
+   * - nets rerouted
+     - 606
+
+After it, setup at SS is +9.4 ps and the worst hold +0.6 ps (shift mode,
+FF), with the updated Liberty and the raised capacitance. Ports, pins, pin
+order, outline and logic are unchanged, which sign-off checks against the
+closed database. The ECO's views in ``build/views/eco`` are timed and
+extracted with the updated kit, so read them with the updated Liberty of
+your own cells.
 
 Hand-off files
 --------------
 
-``make views`` writes the views of the base database into
-``build/views/base/`` with a ``README`` that lists the files with their sizes,
+``make views`` writes the views of the closed base into
+``build/views/closed/`` and ``make views VARIANT=eco`` those of the ECO into
+``build/views/eco/``, each with a ``README`` that lists the files with their sizes,
 the worst slacks and the drop, and says where the parasitics and the drop
-report came from. ``make views VARIANT=eco`` does the same for the ECO.
+report came from.
 ``make views-check`` reads every view back, and ``make views-check-fault``
 shows that the LEF check fails on an abstract with one pin removed.
 
@@ -470,7 +499,7 @@ shows that the LEF check fails on an abstract with one pin removed.
      - pin positions and scan chain order
 
 The parasitics and the drop reports are sign-off's when its report names
-the same database, as on full-1. Otherwise the views extract the database
+the same database, as for both databases of release 1.0. Otherwise the views extract the database
 with the kit's rules and solve the grid at the bump points of
 ``signoff/rce.bumps.toml`` with OpenSTA's default activity, and the
 ``README`` says so.
@@ -478,25 +507,17 @@ with the kit's rules and solve the grid at the bump points of
 Open items
 ----------
 
-Each miss of full-1 stands in ``signoff/pending`` with its figure:
+Nothing is open at sign-off. These points are known:
 
-* Routing, DRC and LVS: 1,687 router markers, 195 DRC markers and 57 shorts
-  in the GDS, all at the neck between bank 7 and the logic east of it, from a
-  detailed route capped at three iterations.
-* Setup misses by 81 ps at SS on the tile-port inputs (76 endpoints,
-  -2.06 ns in all), and ``tile_ready`` misses its output budget by 0.6 ps.
-* Hold misses by 6.5 ps at FF and 2.5 ps at TT on ``range_data[60]``.
-* Clock-pin slew reaches 132.9 ps at TT on the gated bank-output trees,
-  against 60 ps.
-* Pins over the 320 ps slew limit: 88 at SS (worst 389 ps), 8 at TT and 14
-  at FF. Twelve of the ``scan_out`` ports have no output buffer,
-  because the chains are stitched after the flow buffers its ports.
-
-For the views themselves:
-
-* The views were read back on the base database only, because the ECO
-  database does not exist yet.
+* The port registers stand up to 30.5 ps (base) and 31.1 ps (ECO) from
+  their clock's mean, within the 50 ps that sign-off allows but over the
+  specification's 30 ps. The late ones are the tile-port registers
+  ``arrival_word``, so a tile-port input has that much less of its budget.
+* Shift-mode hold from ``scan_in[14]`` to its first flop is +0.6 ps at FF on
+  the ECO. Drive the scan inputs with no less delay than the SDC assumes.
+* Setup at SS has 0.9 ps of margin on the base and 9.4 ps on the ECO.
 * The timing models carry no derate, and the hold of the outputs depends on
   reading the ``_min`` companion.
 * The SRAM timing and power are the fakeram models' typical figures, so any
-  figure that passes through an SRAM is an estimate.
+  figure that passes through an SRAM is an estimate, and so are the power
+  and the drop.

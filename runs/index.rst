@@ -153,3 +153,14 @@ without taps and macros.
      - 51,884
      - 7,480
      - :doc:`closure-3`
+   * - eco-1
+     - 9876550
+     - kit-update ECO on closure-3's closed database, full ``signoff run`` of ``rce_eco`` (a351ae3)
+     - +9.4 (sign-off, updated views; -18.5 before the ECO)
+     - 0.0 (sign-off)
+     - met: +22.4 SS, +16.5 TT, +8.2 FF func; +0.6 FF shift (sign-off)
+     - 0 (router), 606 nets rerouted
+     - routing, DRC and LVS clean (sign-off)
+     - 51,897
+     - 7,482
+     - :doc:`eco-1`

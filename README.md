@@ -9,53 +9,63 @@ block is one flat level, `rce`, in SystemVerilog, implemented in ASAP7 at
 1.0 GHz with OpenROAD-flow-scripts and the project's own Tcl hooks, with 11
 SRAM macros.
 
-![rce, run closure-2, cells coloured by unit](runs/closure-2-units.png)
+![rce, run eco-1, cells coloured by unit](runs/eco-1-units.png)
 
-The picture is the closed database of run closure-2, with every standard cell
-coloured by its unit and the macros named: the load-port registers in the
-strip over the macro row, the crossbar and bank logic at the channel mouths,
-the marchers below them and the scorer across the south. Its congestion map
-at global route is `runs/closure-2-congestion.png`.
+The picture is the kit-update ECO's database of run eco-1, with every
+standard cell coloured by its unit and the macros named: the load-port
+registers in the strip over the macro row, the crossbar and bank logic at
+the channel mouths, the marchers below them and the scorer across the south.
+The base's congestion map at global route is `runs/closure-2-congestion.png`
+(the base of closure-3 is the same database).
 
 ## Status
 
-The base closure is **signed off**: `signoff run signoff/rce.toml` ends
-SIGNOFF PASS on the closed database of run closure-2 with `runs/signoff.csv`
-recorded from it (`--record`), after the full run of `make signoff` ended
-SIGNOFF OPEN with only the record open. Release 1.0 is **not** declared: the
-kit-update ECO, its sign-off and the hand-off views of both databases are not
-done.
+**Release 1.0.** Both databases are signed off at the locked limits:
 
-Closure-2 is the redesigned macro row of closure-1 with 0.48 um between the
-west column's macros, built from a clean clone with `make signoff`
-(`11 passed, 0 failed`). The base route ended with no violation; the closure
-ECO (`make closure`) then repaired the base's last misses on its own
-extraction (SS setup -47.2 to +2.8 ps, FF hold -3.6 to +7.6 ps, one slew pin)
-with 120 instances changed (94 added, 26 resized). Routing, DRC and LVS are
-clean, and every timing, clock, electrical, power, IR and verification check
-passes. See `runs/closure-2.rst`.
+- the closed base (flow variant `closed`, run closure-3):
+  `signoff run signoff/rce.toml` ends `SIGNOFF PASS rce: 29 passed`;
+- the kit-update ECO (flow variant `eco`, run eco-1):
+  `signoff run signoff/rce_eco.toml --record` ends
+  `SIGNOFF PASS rce_eco: 29 passed`, with 0 banned instances and the SRAMs
+  and pins unchanged.
 
-| Target | Limit | Measured | Run |
+The `--release` runs of both configurations are recorded in
+`runs/release-1.0.rst`. The hand-off views of both databases were built and
+read back by `make views` and `make views-check` (`runs/views-1.rst`), and
+`doc/integration.rst` describes them. `signoff/pending` is empty.
+
+The release is the repository at the commit that carries this README; its
+scripts are those of edb7c6f, and the databases were built from the frozen
+RTL of 9876550 in one build folder: the base flow at 70f772a, the closure
+at 0ce682b and the ECO at a351ae3 (later commits change neither the base
+flow nor the closure's behaviour; see the run records).
+
+| Target | Limit | Base, closed (closure-3) | ECO on the kit update (eco-1) |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | 1.0 GHz | setup +2.8 ps at SS, +168.8 TT, +253.8 FF (base before the ECO: -47.2 ps) | closure-2, sign-off |
-| Hold, every mode and corner | no violation | func +22.9 / +16.1 / +7.6 ps at SS / TT / FF; shift +16.5 / +6.1 / +0.7 ps | closure-2, sign-off |
-| Shift mode at 100 MHz | no violation | setup +738 ps | closure-2, sign-off |
-| Particle latency, 60 beams of 64 cells, idle engine | < 1,000 cycles | 878 cycles | closure-2, sign-off bench |
-| Throughput, sustained | >= 0.5 steps per marcher per cycle | 0.597 | closure-2, sign-off bench |
-| Placed instances | about 50,000 | 51,884 cells and 11 macros (1,776 taps) | closure-2, `make place-figures` |
-| Utilization, cells, taps and macros over the core | 56% at 1.4 : 1 | 56% starting, 57.8% final; core 224.8 x 160.7 um, die 37,798 um2 | closure-2 |
-| SLVT share | at most 32% of cells | 9.2% | closure-2, `make place-figures` |
-| Static IR drop per rail | at most 2% | 0.95% at the bump model | closure-2, sign-off |
-| Clock insertion and skew (aim about 300 ps, under 60 ps at SS) | project's aim | mean 323 ps, skew 46.8 ps at SS | closure-2, `make clock-report` |
-| Clock-pin slew at TT | at most 60 ps | 21.5 ps | closure-2, sign-off |
-| Port registers near the mean | specification's 30 ps; sign-off's 50 ps | 30.3 ps at SS, 0 of 410 over sign-off's limit; 0.3 ps over the specification's | closure-2, sign-off |
-| Slew, capacitance, fanout | Liberty limits | 0 pins over; worst slew 292 ps against 320 at SS | closure-2, sign-off |
-| Routing, DRC, LVS | clean | clean | closure-2, sign-off |
-| Crossings, equivalence, gate-level simulation | pass | pass | closure-2, sign-off |
-| Scan shift through all 16 chains | pass | pass | closure-2, `make scan-shift` |
-| Line and branch coverage | 90% | 100% and 100% | closure-2, sign-off; `make ci` |
-| Mutants caught | 85% of 30, 70% of 20 in control | 96.7% and 90% | closure-2, sign-off |
-| ECO on the kit update | zero banned cells, all targets | not run on the closed database; 0 banned cells in full-1 | none |
+| Core clock, SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | 1.0 GHz | setup +0.9 ps at SS, +167.0 TT, +254.0 FF | +9.4 / +176.4 / +259.5 ps (-18.5 at SS before the ECO) |
+| Hold, every mode and corner, 8 ps uncertainty | no violation | func +22.6 / +16.3 / +7.8 ps, shift +15.8 / +4.7 / +0.9 ps at SS / TT / FF | func +22.4 / +16.5 / +8.2 ps, shift +17.3 / +5.8 / +0.6 ps |
+| Shift mode at 100 MHz | no violation | setup +738 ps | setup +732 ps |
+| Port budgets, ring at 5 ns | met | met (sign-off) | met (sign-off) |
+| Particle latency, 60 beams of 64 cells, idle engine | < 1,000 cycles | 878 cycles (sign-off bench) | 878 cycles |
+| Throughput, sustained | >= 0.5 steps per marcher per cycle | 0.597 | 0.597 |
+| Placed instances | about 50,000 | 51,884 cells and 11 macros (1,776 taps) | 51,897 cells and 11 macros |
+| Utilization, cells, taps and macros over the core | 56% at 1.4 : 1 | 56% starting, 57.8% final; core 224.8 x 160.7 um | 57.8% |
+| SLVT share | at most 32% of cells | 9.2% (`make place-figures`) | 9.2% (4,788 SLVT) |
+| Static IR drop per rail, bump model | at most 2% | 0.95% VDD, 0.63% VSS | 0.96% VDD, 0.63% VSS |
+| Port registers near the mean | specification's 30 ps; sign-off's 50 ps | 29.8 ps at SS, 30.5 ps at FF | 30.8 ps at SS, 31.1 ps at FF |
+| Clock-pin slew at TT | at most 60 ps | 21.3 ps | 21.7 ps |
+| Slew, capacitance, fanout | Liberty limits | 0 pins over; worst slew 292.5 ps at SS | 0 pins over; worst slew 302.8 ps |
+| Routing, DRC, LVS | clean | clean | clean |
+| Crossings, equivalence, gate-level simulation | pass | pass | pass |
+| Scan shift through all 16 chains | pass | pass | pass (`make scan-shift-eco`) |
+| Line and branch coverage | 90% | 100% and 100% | same RTL |
+| Mutants caught | 85% of 30, 70% of 20 in control | pass (sign-off) | pass (sign-off) |
+| Banned cells after the kit update | 0 | 0 (none mapped) | 0; 58 instances changed: 13 added, 0 removed, 45 resized, 0 moved, 606 nets rerouted |
+| Clock insertion and skew (aim about 300 ps, under 60 ps at SS) | project's aim | mean 324 ps, skew 46.1 ps at SS (`make clock-report`) | mean 329 ps, skew 47.9 ps at SS |
+
+Each base figure comes from the sign-off of closure-3's closed database
+(`build/signoff/rce/report.json`) unless the row names a script; each ECO
+figure from the sign-off of eco-1 (`build/signoff/rce_eco/report.json`).
 
 Closed:
 
@@ -64,35 +74,36 @@ Closed:
   and branch coverage at 100% in CI, and the functional and shift-mode
   constraints.
 - The flow from RTL to GDS with its floorplan, power grid, scan stitching,
-  clock tree with SRAM clock buffers, routing and the checks of each stage,
-  and the closure ECO on the routed base (`make closure`); `make signoff`
-  runs them, the whole sign-off and the project's own checks.
-- The redesigned floorplan, reviewed against the requirements and the plan
-  (entries P1 to P3 of the design review), with the west-column gap of entry
-  L1, and its check in CI.
+  clock tree with SRAM clock buffers, routing and the checks of each stage;
+  the closure ECO on the routed base (`make closure`) and the kit-update ECO
+  on the closed database (`make eco`); `make signoff` runs them, both
+  sign-offs and the project's own checks.
+- The redesigned floorplan with the west-column gap, and its check in CI.
 - Every clock-domain crossing and reset input listed with its scheme; the
   bump feed points for the drop check.
-- Hand-off views (`make views`) with their read-back check, tried on full-1,
-  and the integration notes in `doc/integration.rst` (written for full-1).
-- The kit-update scripts: updated views with their own check, the banned-cell
-  count, the ECO stage and its sign-off configuration `signoff/rce_eco.toml`.
+- The kit-update scripts with their own check and its failing copies, the
+  banned-cell count, the replacement step tried on a planted copy, and the
+  ECO check (SRAM places, banned cells) with its failing copies.
+- Hand-off views of both databases and the integration notes.
 
-Open:
+Open, none of them a sign-off miss:
 
-- The kit-update ECO on the closed database, `signoff run
-  signoff/rce_eco.toml`, the views of the closed and ECO databases, the
-  integration notes for them and release 1.0 are not done.
-- The closure ECO's detailed route reports 1,378 violations that sign-off's
-  rule check does not find, and spends about an hour on iterations that
-  change nothing; the cause is not known.
-- The ECO times the functional mode only: shift-mode hold from the scan
-  inputs is +0.7 ps at FF, and SS setup +2.8 ps.
-- The port registers stand 30.3 ps from the mean at SS, within sign-off's
-  50 ps but 0.3 ps over the specification's 30 ps.
-- Range buffer 0's SRAM clock pin has 97.4 ps of slew at SS on the flow's
-  extraction (the TT limit passes).
-- The IR figure of sign-off comes from a bench activity without glitches and
-  the macros' stated power only.
+- The ECO router stops once with DRT-1231 on an untouched scan-enable pin
+  and routes after the script removes that net's wires (5 minutes lost
+  each time); the cause is not known.
+- On the closed database the resizer cannot build trees from global routes
+  (RSZ-0074), so the kit-update ECO estimates changed nets from placement;
+  the cause is not known.
+- The ECOs time the functional mode only: shift-mode hold from `scan_in[14]`
+  is +0.9 ps at FF on the base and +0.6 ps on the ECO, and setup at SS has
+  0.9 ps of margin on the base.
+- The port registers stand up to 30.5 ps (base) and 31.1 ps (ECO) from the
+  mean, within sign-off's 50 ps but over the specification's 30 ps.
+- `make signoff` was not run end to end as one command: its steps ran one
+  by one in one build folder (see the run records).
+- Power and IR rest on a bench activity without glitches and on the SRAMs'
+  stated power only; SRAM timing is typical only, so figures through an
+  SRAM are estimates.
 
 ## RTL freeze
 
@@ -102,11 +113,9 @@ full-1 was built from it. The outline that
 224.802 x 160.650 um, die 229.122 x 164.970 um, 37,798 um2. A later change
 to `rtl/` needs a reason from a report, a review or a failing test.
 
-Figures in this file come from run closure-2 (`make signoff` in a clean
-clone: the base flow at 8f78240, the closure ECO, sign-off and checks at
-1403736, which changes no input of the base flow) and its sign-off runs,
-except where the table names another run; the run records in `runs/` give
-the report lines behind them.
+Figures in this file come from runs closure-3 and eco-1 and their sign-off
+runs, except where the table names another run; the run records in `runs/`
+give the report lines behind them.
 
 ## Tools
 
@@ -131,8 +140,9 @@ on a copy with one bank flipped, which must fail, and the scan shift
 simulation through all 16 chains with its copy of one chain cut short, which
 must fail.
 
-The full build and sign-off, from a clean checkout (about four hours with
-eight threads in closure-2; `NUM_CORES` sets the threads):
+The full build and sign-off, from a clean checkout (in closure-3 and eco-1
+at eight threads: base flow 134 minutes, closure 37, ECO 40, each sign-off
+about 18; `NUM_CORES` sets the threads):
 
     make signoff
 
@@ -143,7 +153,14 @@ checks the committed bump feed points against the floorplan, runs
 project's own checks on that database: the scan shift
 simulation and its broken chain, the four-state reset simulation and its
 broken copy, the placement figures (utilization, SLVT share), and the clock
-report and its broken copy. Its last line counts the passed and failed steps.
+report and its broken copy. It goes on with the kit update's failing copies,
+the banned count of the closed database, the kit-update ECO (`make eco`,
+into flow variant `eco`), its SRAM and banned-cell check and their failing
+copies, `signoff run signoff/rce_eco.toml` and the scan shift of the ECO's
+netlist. Its last line counts the passed and failed steps. `make eco` alone
+runs the kit-update ECO on an existing closed database, and `make views`
+and `make views VARIANT=eco` write the hand-off views of each into
+`build/views/closed` and `build/views/eco`.
 
 Other targets:
 
