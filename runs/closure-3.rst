@@ -1,5 +1,5 @@
 Closure-3: the closure ECO without the router's phantom markers
-==============================================================
+===============================================================
 
 Closure-2 rebuilt from an empty build folder on another machine, with one
 change to the closure ECO's detailed route. The base flow

@@ -1,5 +1,5 @@
 Views-1: hand-off views of the closed base and the ECO
-=====================================================
+======================================================
 
 ``make views`` (closure-3's closed database) and ``make views VARIANT=eco``
 (eco-1's database), then ``make views-check`` on each and
