@@ -56,3 +56,7 @@ results here:
 
 CI: ``.ci/run`` with HOME unset on a fresh clone of edb7c6f ended
 ``9 passed, 0 failed`` in 1,069 s, pinned to seven cores beside the ECO.
+
+On the release commit 7332668, ``.ci/run`` with HOME unset on a fresh clone,
+with its package step and nothing else running, ended ``9 passed, 0 failed``
+in 860 s.
