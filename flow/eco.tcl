@@ -66,6 +66,214 @@ proc read_corner_spef {spef} {
   }
 }
 
+# Copy a corner's Liberty for the mode sessions. The clock gate's CLK to GCLK
+# arc is conditional on ENA and SE, so OpenSTA passes no edge through a gate
+# whose SE is held at 1 and leaves its registers untimed in shift mode; the
+# copies drop the condition, as sign-off's views do.
+proc mode_libs {corner} {
+  if {[dict exists $::mode_libraries $corner]} {
+    return [dict get $::mode_libraries $corner]
+  }
+  set folder $::env(RESULTS_DIR)/mode_views/$corner
+  file mkdir $folder
+  set libs {}
+  foreach lib $::env(${corner}_LIB_FILES) {
+    if {![string match *SEQ* [file tail $lib]]} {
+      lappend libs $lib
+      continue
+    }
+    set text [exec zcat -f $lib]
+    set count [regsub -all {when : "\(ENA\) \+ \(!ENA \* SE\)";} $text "" text]
+    set copy $folder/[file tail [regsub {\.gz$} $lib ""]]
+    set file [open $copy w]
+    puts -nonewline $file $text
+    close $file
+    puts "eco: $copy, $count clock gate conditions dropped"
+    lappend libs $copy
+  }
+  dict set ::mode_libraries $corner $libs
+  return $libs
+}
+set ::mode_libraries {}
+
+# Time modes at every corner, each in a session of its own (flow/eco_mode_timing.tcl),
+# on a database and its extraction with the named nets estimated from placement.
+# Returns {mode {corner {setup ps hold ps endpoints {pin slack ...}}}}.
+proc time_modes {label modes odb spef nets} {
+  set folder $::env(RESULTS_DIR)/mode_timing
+  file mkdir $folder
+  set stem [string map {" " _} $label]
+  set nets_file $folder/${stem}_nets.txt
+  set file [open $nets_file w]
+  puts $file [join $nets "\n"]
+  close $file
+
+  # Run every session at once from one shell, which fails if any fails
+  set sessions {}
+  set script "status=0\n"
+  foreach mode $modes {
+    foreach corner $::env(CORNERS) {
+      set base $folder/${stem}_${mode}_$corner
+      set result $base.txt
+      file delete -force $result
+      set file [open $base.tcl w]
+      puts $file [list set mode_name $mode]
+      puts $file [list set mode_corner $corner]
+      puts $file [list set mode_sdc [dict get $::mode_sdc $mode]]
+      puts $file [list set mode_odb $odb]
+      puts $file [list set mode_spef $spef]
+      puts $file [list set mode_nets $nets_file]
+      puts $file [list set mode_result $result]
+      puts $file [list set mode_hold_margin $::env(HOLD_SLACK_MARGIN)]
+      puts $file [list set mode_libs [mode_libs $corner]]
+      close $file
+      append script "MODE_SETTINGS='$base.tcl' openroad -exit -no_splash -threads $::mode_threads" \
+        " '$::env(FLOW_SCRIPTS)/eco_mode_timing.tcl' > '$base.log' 2>&1 &\n" \
+        "pids=\"\$pids \$!\"\n"
+      lappend sessions [list $mode $corner $result $base.log]
+    }
+  }
+  append script "for pid in \$pids; do wait \$pid || status=1; done\nexit \$status\n"
+  if {[catch {exec sh -c $script} message]} {
+    error "eco: a timing session failed (logs in $folder): $message"
+  }
+  set results {}
+  puts "eco: slack by mode $label, each corner in a session of its own"
+  foreach session $sessions {
+    lassign $session mode corner result log
+    if {![file exists $result]} {
+      error "eco: the $mode timing session at $corner wrote no result ($log)"
+    }
+    set file [open $result]
+    set setup ""
+    set hold ""
+    set endpoints {}
+    foreach line [split [read $file] "\n"] {
+      if {[regexp {^setup (\S+)$} $line -> value]} {
+        set setup $value
+      } elseif {[regexp {^hold (\S+)$} $line -> value]} {
+        set hold $value
+      } elseif {[regexp {^endpoint (\S+) (\S+)$} $line -> pin value]} {
+        lappend endpoints $pin $value
+      } elseif {[string trim $line] ne ""} {
+        close $file
+        error "eco: unread line in $result: $line"
+      }
+    }
+    close $file
+    if {$setup eq "" || $hold eq ""} {
+      error "eco: $result has no setup or hold slack"
+    }
+    dict set results $mode $corner [list setup $setup hold $hold endpoints $endpoints]
+    puts [format "eco:   %-5s %-2s setup %8.1f ps  hold %8.1f ps  %d hold endpoints under %s ps" \
+      $mode $corner $setup $hold [expr {[llength $endpoints] / 2}] $::env(HOLD_SLACK_MARGIN)]
+  }
+  return $results
+}
+
+# Return the worst setup or hold slack of a mode over every corner
+proc mode_worst {results mode side} {
+  set worst 1e30
+  dict for {corner figures} [dict get $results $mode] {
+    set worst [expr {min($worst, [dict get $figures $side])}]
+  }
+  return $worst
+}
+
+# Print the worst paths of every mode and corner that misses; they are in the
+# sessions' logs
+proc print_misses {label results} {
+  set missed 0
+  dict for {mode corners} $results {
+    dict for {corner figures} $corners {
+      if {[dict get $figures setup] < 0 || [dict get $figures hold] < 0} {
+        set stem [string map {" " _} $label]
+        set file [open $::env(RESULTS_DIR)/mode_timing/${stem}_${mode}_$corner.log]
+        puts "eco: worst paths of $mode at $corner $label"
+        puts [read $file]
+        close $file
+        incr missed
+      }
+    }
+  }
+  return $missed
+}
+
+# Return the hold endpoints of a mode under the margin, with their least
+# slack over every corner
+proc mode_endpoints {results mode} {
+  set endpoints {}
+  dict for {corner figures} [dict get $results $mode] {
+    foreach {pin slack} [dict get $figures endpoints] {
+      if {![dict exists $endpoints $pin] || $slack < [dict get $endpoints $pin]} {
+        dict set endpoints $pin $slack
+      }
+    }
+  }
+  return $endpoints
+}
+
+# Keep the shift-mode hold endpoints that the functional mode does not see
+# under the margin. The others are the functional repair's, and a buffer
+# from both would be a double fix.
+proc shift_only {endpoints} {
+  set kept {}
+  dict for {name slack} $endpoints {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      continue
+    }
+    set functional [get_property $pin slack_min]
+    if {![string is double -strict $functional] || $functional >= $::env(HOLD_SLACK_MARGIN)} {
+      dict set kept $name $slack
+    }
+  }
+  puts "eco: [dict size $kept] of [dict size $endpoints] shift hold endpoints under the margin are shift-only"
+  return $kept
+}
+
+# Delay shift-mode hold endpoints under the margin by buffers in front of
+# their pins. Functional setup at the pin is guarded: an endpoint whose
+# functional setup slack cannot take the buffers is left and reported.
+# The main session times the functional mode, in which the scan inputs are
+# constant, so the count comes from the buffer's fast-corner delay
+# (BUFx2_ASAP7_75t_R, about 13 ps at FF).
+proc repair_shift_hold {endpoints setup_margin} {
+  set added 0
+  set left 0
+  set microns [[ord::get_db_block] getDbUnitsPerMicron]
+  dict for {name slack} $endpoints {
+    set need [expr {$::env(HOLD_SLACK_MARGIN) - $slack}]
+    set count [expr {max(1, int(ceil($need / 12.0)))}]
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      puts "eco: shift hold endpoint $name is not in the design any more"
+      continue
+    }
+    set functional [get_property $pin slack_max]
+    if {![string is double -strict $functional]} {
+      set functional 1e30
+    }
+    if {$functional < $setup_margin + 30.0 * $count} {
+      puts [format "eco: shift hold at %s (%.1f ps) left, functional setup there has %.1f ps" $name $slack $functional]
+      incr left
+      continue
+    }
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    lassign [$inst getLocation] x y
+    for {set buffer 0} {$buffer < $count} {incr buffer} {
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets -of_objects $pin] -load_pins $pin \
+        -location [list [expr {double($x) / $microns}] [expr {double($y) / $microns}]] \
+        -buffer_name shift_hold_buffer_ -net_name shift_hold_net_
+      incr added
+    }
+    puts [format "eco: shift hold at %s (%.1f ps) gets %d buffers, functional setup there %.1f ps" \
+      $name $slack $count $functional]
+  }
+  puts "eco: $added shift hold buffers added, $left endpoints left"
+  return $left
+}
+
 # Remove the wires of the named nets, so that the router connects them again
 proc destroy_wires {block names} {
   set count 0
@@ -334,6 +542,15 @@ if {[info exists ::env(ECO_SPEF)] && [file exists $::env(ECO_SPEF)]} {
   report_corners "before the ECO, extracted with the kit's rules"
 }
 
+# Time both modes at every corner as sign-off does, one corner a session
+set ::mode_sdc [dict create func $::env(FUNCTIONAL_SDC) shift $::env(ECO_SHIFT_SDC)]
+set ::mode_threads [expr {max(1, $::env(NUM_CORES) / 4)}]
+if {$spef eq ""} {
+  error "eco: the modes are timed on the start database's extraction, and there is none"
+}
+set modes_before [time_modes "before the ECO" {func shift} $::env(ECO_ODB) $spef {}]
+set shift_endpoints [shift_only [mode_endpoints $modes_before shift]]
+
 # Take out the filler, so that new and resized cells find room
 remove_fillers
 
@@ -372,8 +589,29 @@ if {$spef eq ""} {
   est::set_parasitics_src $::eco_estimate
 }
 
-# Record the design before any change
+# Record the design before any change, and each net's pins
 set before [snapshot $block]
+set ::before_pins {}
+dict for {name entry} $before {
+  foreach {pin net} [lindex $entry 3] {
+    dict lappend ::before_pins $net $name/$pin
+  }
+}
+
+# Return whether a net's pins differ from the start. A net whose cells were
+# only resized keeps its start extraction, because its wires are routed
+# again along the same path; a placement estimate of a clock trunk reads tens
+# of ps off its extraction.
+proc pins_changed {block net_name} {
+  set net [$block findNet $net_name]
+  if {$net eq "NULL" || ![dict exists $::before_pins $net_name]} {
+    return 1
+  }
+  set pins [lmap iterm [$net getITerms] {
+    string cat [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }]
+  expr {[lsort $pins] ne [lsort [dict get $::before_pins $net_name]]}
+}
 
 # Replace the banned cells
 replace_banned $block $banned
@@ -409,10 +647,12 @@ if {[env_var_exists_and_non_empty ECO_SETUP_MARGIN]} {
 set design_args {}
 append_env_var design_args ECO_SLEW_MARGIN -slew_margin 1
 append_env_var design_args ECO_CAP_MARGIN -cap_margin 1
-for {set round 1} {$round <= 3} {incr round} {
+set rounds 4
+for {set round 1} {$round <= $rounds} {incr round} {
   repair_design {*}$design_args
   repair_timing -setup -setup_margin $setup_margin {*}$repair_args
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$repair_args
+  repair_shift_hold $shift_endpoints $setup_margin
 
   # Lock every cell that the ECO left as it was
   set locked {}
@@ -460,15 +700,17 @@ for {set round 1} {$round <= 3} {incr round} {
     }
   }
 
-  # Estimate the touched nets again at their legal places. Clock nets, which
-  # only the port-register step changes, are estimated from placement as in
-  # that step.
+  # Estimate the nets whose pins changed again at their legal places. Clock
+  # nets, which only the port-register step changes, are estimated from
+  # placement as in that step.
   set clock_nets {}
+  set estimated_nets {}
   foreach name [dict keys $touched] {
     set net [sta::find_net $name]
-    if {$net eq "NULL"} {
+    if {$net eq "NULL" || $net eq "" || ![pins_changed $block $name]} {
       continue
     }
+    lappend estimated_nets $name
     if {[[$block findNet $name] getSigType] eq "CLOCK"} {
       lappend clock_nets $net
     } else {
@@ -482,9 +724,30 @@ for {set round 1} {$round <= 3} {incr round} {
   est::set_parasitics_src $::eco_estimate
   sta::delays_invalid
   report_corners "after repair round $round"
-  if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0} {
+
+  # Time shift mode on the round's placement, from the start extraction and
+  # the touched nets' placement estimates
+  write_db $::env(RESULTS_DIR)/6_0_round.odb
+  set modes_round [time_modes "after repair round $round" {shift} $::env(RESULTS_DIR)/6_0_round.odb \
+    $spef $estimated_nets]
+  file delete $::env(RESULTS_DIR)/6_0_round.odb
+  set shift_endpoints [shift_only [mode_endpoints $modes_round shift]]
+  set functional_met [expr {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0}]
+  set shift_met [expr {[mode_worst $modes_round shift setup] >= 0 && [mode_worst $modes_round shift hold] >= 0}]
+  if {$functional_met && $shift_met && ![dict size $shift_endpoints]} {
     break
   }
+}
+
+# Stop on a mode that misses after the last round
+if {!$functional_met} {
+  report_checks -path_delay min_max -format full_clock_expanded -fields {slew cap} -digits 1
+}
+if {!$shift_met} {
+  print_misses "after repair round [expr {min($round, $rounds)}]" $modes_round
+}
+if {!$functional_met || !$shift_met} {
+  error "eco: slack is negative after the last repair round (functional met $functional_met, shift met $shift_met)"
 }
 
 # Count the changed instances
@@ -636,3 +899,19 @@ read_corner_spef $::env(RESULTS_DIR)/6_1_fill.spef
 report_corners "after the ECO, extracted with the kit's rules"
 puts "eco: $changed instances changed ($added added, $removed removed, $resized resized, $moved moved)"
 puts "eco: [count_banned $block $banned] banned instances left"
+
+# Time both modes at every corner on the routed result, and compare
+set modes_after [time_modes "after the ECO" {func shift} $::env(RESULTS_DIR)/6_1_fill.odb \
+  $::env(RESULTS_DIR)/6_1_fill.spef {}]
+puts "eco: slack by mode and corner, before and after the ECO (ps)"
+foreach mode {func shift} {
+  foreach corner $::env(CORNERS) {
+    set before [dict get $modes_before $mode $corner]
+    set after [dict get $modes_after $mode $corner]
+    puts [format "eco:   %-5s %-2s setup %8.1f -> %8.1f   hold %8.1f -> %8.1f" $mode $corner \
+      [dict get $before setup] [dict get $after setup] [dict get $before hold] [dict get $after hold]]
+  }
+}
+if {[print_misses "after the ECO" $modes_after]} {
+  error "eco: slack is negative after routing"
+}

@@ -7,8 +7,13 @@
 # step measures the offsets on the routed database's extraction and puts each
 # group of early registers on one leaf net behind a new buffer, choosing the
 # buffer that brings the group nearest the mean at every corner. Late
-# registers are reported and left, since lifting them means climbing the tree
-# past shared buffers.
+# registers share their branch of the tree with many others, so a faster
+# buffer for one leaf loads the net above it and delays its neighbours.
+# Their leaf buffers and the two levels above are therefore resized or
+# given a faster Vt one at a time, each change kept only while it lowers
+# the worst offset of every port register of the clock. Resizing keeps the
+# nets' extraction valid, which a new buffer up the tree would not: a
+# placement estimate of a trunk net reads tens of ps off its extraction.
 #
 # Sourced by the ECO after its snapshot, so the buffers count as added cells
 # and their nets as touched. ECO_PORT_SKEW is the offset in ps beyond which a
@@ -18,6 +23,8 @@ source $::env(FLOW_SCRIPTS)/clock_arrivals.tcl
 
 set port_target $::env(ECO_PORT_SKEW)
 set port_buffers {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set port_leaf_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L BUFx12_ASAP7_75t_SL
+  BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 
 # Return the mean arrival of a clock's registers at each corner
 proc port_means {registers clock} {
@@ -112,8 +119,6 @@ dict for {key names} $port_groups {
   set means [dict get $port_means $clock]
   lassign [port_range $port_clock_registers $names $means] low high
   if {$direction eq "late"} {
-    puts [format "eco: %d late port registers on %s stay, %.1f to %.1f ps from the mean" \
-      [llength $names] $net_name $low $high]
     continue
   }
 
@@ -181,6 +186,89 @@ dict for {key names} $port_groups {
   port_estimate [list $net $output]
   puts [format "eco: %d early port registers on %s behind %s (%s), %.1f to %.1f ps from the mean before, %.1f after" \
     [llength $names] $net_name [$buffer getName] $best $low $high $best_cost]
+}
+
+# Return the worst offset of a clock's port registers from the means
+proc port_worst_offset {names means} {
+  lassign [port_range $::port_clock_registers $names $means] low high
+  expr {max($high, -$low)}
+}
+
+# Return the buffer that drives a buffer's input, or nothing
+proc upstream_buffer {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      set driver [net_driver [$iterm getNet]]
+      if {$driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
+        return $driver
+      }
+    }
+  }
+  return ""
+}
+
+# Speed up the tree above the late groups, one change at a time
+foreach clock {clk ring_clk} {
+  set names {}
+  dict for {name side} $port_names {
+    if {[lindex [dict get $port_clock_registers $name] 0] eq $clock} {
+      lappend names $name
+    }
+  }
+  set candidates {}
+  dict for {key group} $port_groups {
+    lassign $key net_name direction group_clock
+    if {$direction ne "late" || $group_clock ne $clock} {
+      continue
+    }
+    set driver [net_driver [$block findNet $net_name]]
+    for {set level 0} {$level < 3 && $driver ne ""} {incr level} {
+      if {![string match BUF* [[$driver getMaster] getName]]} {
+        break
+      }
+      if {[lsearch -exact $candidates $driver] < 0} {
+        lappend candidates $driver
+      }
+      set driver [upstream_buffer $driver]
+    }
+  }
+  if {![llength $candidates]} {
+    continue
+  }
+  set means [dict get $port_means $clock]
+  set worst [port_worst_offset $names $means]
+  puts [format "eco: %s port registers at most %.1f ps from the mean, %d tree buffers above late groups" \
+    $clock $worst [llength $candidates]]
+  for {set change 0} {$change < 12} {incr change} {
+    set best ""
+    set best_worst $worst
+    foreach driver $candidates {
+      set original [[$driver getMaster] getName]
+      foreach master $port_leaf_buffers {
+        if {$master eq $original || [[ord::get_db] findMaster $master] eq "NULL"} {
+          continue
+        }
+        replace_cell [sta::find_instance [$driver getName]] $master
+        sta::worst_slack_cmd max
+        set try [port_worst_offset $names $means]
+        if {$try < $best_worst - 0.05} {
+          set best_worst $try
+          set best [list $driver $master]
+        }
+      }
+      replace_cell [sta::find_instance [$driver getName]] $original
+    }
+    sta::worst_slack_cmd max
+    if {$best eq ""} {
+      break
+    }
+    lassign $best driver master
+    puts [format "eco: %s from %s to %s, %s port registers %.1f ps from the mean before, %.1f after" \
+      [$driver getName] [[$driver getMaster] getName] $master $clock $worst $best_worst]
+    replace_cell [sta::find_instance [$driver getName]] $master
+    sta::worst_slack_cmd max
+    set worst $best_worst
+  }
 }
 
 # Report the worst offset again against the new means

@@ -20,9 +20,11 @@ CLOSURE_VIEWS = CORNERS='SS TT FF' 'SS_LIB_FILES=$(call KIT_LIBS,SS)' 'TT_LIB_FI
   RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules BANNED_CELLS=
 # Setup is repaired 10 ps beyond the target and slew 5% beyond the limit,
 # because routing the touched nets moves them again.
-# Port registers beyond 35 ps of their clock's mean, against sign-off's 50 ps,
-# are moved behind a buffer of their own
-CLOSURE_MARGINS = ECO_SETUP_MARGIN=10 ECO_SLEW_MARGIN=5 ECO_CAP_MARGIN=5 ECO_PORT_SKEW=35
+# Port registers beyond 25 ps of their clock's mean are moved behind a buffer
+# of their own, which leaves 5 ps of the specification's 30 ps to routing.
+# Shift mode is timed beside the functional mode after every repair round.
+CLOSURE_MARGINS = ECO_SETUP_MARGIN=10 ECO_SLEW_MARGIN=5 ECO_CAP_MARGIN=5 ECO_PORT_SKEW=25 \
+  ECO_SHIFT_SDC=$(CURDIR)/constraints/rce_shift.sdc
 
 .PHONY: closure closure-repair closure-extract
 $(CLOSURE_SPEF): $(CLOSURE_SOURCE)/6_final.odb
@@ -32,7 +34,8 @@ $(CLOSURE_SPEF): $(CLOSURE_SOURCE)/6_final.odb
 closure-extract: $(CLOSURE_SPEF)
 
 # The GDS is written last, so it stands for the whole stage
-ECO_SCRIPTS = flow/eco.tcl flow/eco_port_skew.tcl flow/clock_arrivals.tcl flow/padding.tcl flow/guard_legalizer.tcl
+ECO_SCRIPTS = flow/eco.tcl flow/eco_mode_timing.tcl flow/eco_port_skew.tcl flow/clock_arrivals.tcl flow/padding.tcl \
+  flow/guard_legalizer.tcl
 
 closure: $(CLOSURE_RESULTS)/6_final.gds
 
