@@ -22,11 +22,26 @@ Outline and pins
 ----------------
 
 The die is 229.122 x 164.970 um with its origin at 0 0, and the LEF abstract
-is a ``CLASS BLOCK`` macro of that size. Each layer from M1 to M9 is
-obstructed over the block except at the pins, so you must route nothing
-across it. The obstruction ends at x = 228.377 um, 0.745 um short of the
-east edge. That strip holds no metal of the block, but it lies inside the
-block's outline, so keep your wires out of it too.
+is a ``CLASS BLOCK`` macro of that size. Each routing layer from M1 to M9 is
+obstructed over the whole outline, so your router can enter the block only
+at its pins. Each pin shape is left out of the obstruction of its layer
+together with the layer's minimum spacing around it, which is 0.024 um
+around the signal pins on M4 and M5 and 0.040 um around the supply straps on
+M9. A wire of yours can therefore reach a signal pin along its track from
+outside the block, and the straps stay free of obstruction for the vias of
+your grid.
+
+The obstructions give the layer's minimum width as their ``DESIGNRULEWIDTH``,
+so that your router spaces its wires from them as from a minimum-width wire.
+Without it, a router takes the obstruction for wide metal and keeps the
+wide-metal spacing of M4 and M5 (0.072 um) from it, which leaves no access
+to the pins. This is safe because every signal wire of the block has the
+minimum width, and its wide metal, the supply grid and the SRAMs, lies at
+least 2.062 um inside the outline.
+
+The abstract of release 1.0 ended its obstructions 2.062 um short of the
+east edge and laid them over the pins. If you hold that LEF, take the
+abstract from a later ``make views`` instead.
 
 The signal pins are on three edges: pose, score, ``clk`` and ``rst_n`` on the
 west edge on M4, the range and tile load ports on the north edge on M5, and
@@ -468,8 +483,12 @@ Hand-off files
 ``build/views/eco/``, each with a ``README`` that lists the files with their sizes,
 the worst slacks and the drop, and says where the parasitics and the drop
 report came from.
-``make views-check`` reads every view back, and ``make views-check-fault``
-shows that the LEF check fails on an abstract with one pin removed.
+``make views-check`` reads every view back. Its LEF check fails when a
+routing layer leaves any part of the outline open outside the pins and their
+spacing, or when an obstruction comes closer to a pin than that spacing.
+``make views-check-fault`` shows that the LEF check fails on three altered
+copies of the abstract: one with a pin removed, one whose obstructions stop
+2.062 um short of the east edge, and one without the design rule widths.
 
 .. list-table::
    :header-rows: 1

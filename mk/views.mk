@@ -127,8 +127,9 @@ $(VIEWS)/README: $(VIEWS_FILES) scripts/views_manifest.sh
 	mv $@.new $@
 	@cat $@
 
-# Read each view back: LEF pins against the database, the GDS outline, each
-# Liberty model against the flat timing, and each SPEF and SDC in a fresh sta
+# Read each view back: LEF pins and obstructions against the database, the
+# GDS outline, each Liberty model against the flat timing, and each SPEF and
+# SDC in a fresh sta
 VIEWS_LEF ?= $(VIEWS)/rce.lef
 VIEWS_CHECKS = views-check-lef views-check-gds $(foreach corner,$(VIEWS_CORNERS),views-check-model-$(corner)) \
   $(foreach stem,$(VIEWS_STEMS),views-check-sta-$(stem))
@@ -169,8 +170,14 @@ views-check-sta-%:
 	  | grep -v "STA-1212" | tee $(VIEWS_WORK)/check_sta_$*.log
 	grep -q "^check_views_sta: PASS $(subst _, ,$*)$$" $(VIEWS_WORK)/check_sta_$*.log
 
-# The LEF check must fail on a copy of the abstract with one pin removed
+# The LEF check must fail on copies of the abstract with one pin removed, with
+# the obstructions stopping 2.062 um short of the east edge as those of
+# release 1.0 did, and with the obstructions' design rule width removed, which
+# makes them wide metal too close to the M4 and M5 pins
 VIEWS_FAULT_PIN = tile_data[38]
+VIEWS_FAULT_TRIM = 2.062
+VIEWS_FAULT_LAYERS = M1 M2 M3 M4 M5 M6 M7
+VIEWS_FAULT_PIN_LAYERS = M4 M5
 
 views-check-fault:
 	mkdir -p $(VIEWS_WORK)/fault
@@ -186,6 +193,39 @@ views-check-fault:
 	else \
 	  cat $(VIEWS_WORK)/fault/check.log; \
 	  echo "views-check-fault: the LEF check failed, but not on the missing $(VIEWS_FAULT_PIN)"; \
+	  exit 1; \
+	fi
+	awk -v trim='$(VIEWS_FAULT_TRIM)' '$$1 == "SIZE" && !width {width = $$2} $$1 == "OBS" {obstruction = 1} \
+	  obstruction && $$1 == "END" {obstruction = 0} obstruction && $$1 == "RECT" && $$2 >= width - trim {next} \
+	  obstruction && $$1 == "RECT" && $$4 > width - trim {$$4 = width - trim} {print}' \
+	  $(VIEWS)/rce.lef > $(VIEWS_WORK)/fault/rce_short.lef
+	@if $(MAKE) --no-print-directory views-check-lef VIEWS_LEF=$(VIEWS_WORK)/fault/rce_short.lef > $(VIEWS_WORK)/fault/check_short.log 2>&1; then \
+	  cat $(VIEWS_WORK)/fault/check_short.log; \
+	  echo "views-check-fault: the LEF obstructed $(VIEWS_FAULT_TRIM) um short of the east edge passed, which it must not"; \
+	  exit 1; \
+	elif missing=$$(for layer in $(VIEWS_FAULT_LAYERS); do \
+	    grep -q "FAIL $$layer leaves .* unobstructed" $(VIEWS_WORK)/fault/check_short.log || echo $$layer; done); \
+	    [ -z "$$missing" ]; then \
+	  grep "check_views_lef:" $(VIEWS_WORK)/fault/check_short.log; \
+	  echo "views-check-fault: the LEF obstructed $(VIEWS_FAULT_TRIM) um short of the east edge failed on $(VIEWS_FAULT_LAYERS), as it must"; \
+	else \
+	  cat $(VIEWS_WORK)/fault/check_short.log; \
+	  echo "views-check-fault: the LEF check failed, but found no open strip on" $$missing; \
+	  exit 1; \
+	fi
+	sed 's/ DESIGNRULEWIDTH [0-9.]*//' $(VIEWS)/rce.lef > $(VIEWS_WORK)/fault/rce_wide.lef
+	@if $(MAKE) --no-print-directory views-check-lef VIEWS_LEF=$(VIEWS_WORK)/fault/rce_wide.lef > $(VIEWS_WORK)/fault/check_wide.log 2>&1; then \
+	  cat $(VIEWS_WORK)/fault/check_wide.log; \
+	  echo "views-check-fault: the LEF without design rule widths passed, which it must not"; \
+	  exit 1; \
+	elif missing=$$(for layer in $(VIEWS_FAULT_PIN_LAYERS); do \
+	    grep -q "FAIL $$layer obstruction reaches within" $(VIEWS_WORK)/fault/check_wide.log || echo $$layer; done); \
+	    [ -z "$$missing" ]; then \
+	  grep "check_views_lef:" $(VIEWS_WORK)/fault/check_wide.log; \
+	  echo "views-check-fault: the LEF without design rule widths failed on the pins of $(VIEWS_FAULT_PIN_LAYERS), as it must"; \
+	else \
+	  cat $(VIEWS_WORK)/fault/check_wide.log; \
+	  echo "views-check-fault: the LEF check failed, but found no blocked pin on" $$missing; \
 	  exit 1; \
 	fi
 

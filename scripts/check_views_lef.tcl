@@ -2,7 +2,9 @@
 
 # Run with CHECK_ODB naming the database and CHECK_LEF the abstract. Every
 # port must be a LEF pin with its direction and use, on the edge that the
-# specification gives it and at the database's own pin shape.
+# specification gives it and at the database's own pin shape. Every routing
+# layer of the block must be obstructed over the whole outline except at the
+# pins of that layer and their clearance.
 puts "check_views_lef: $::env(CHECK_LEF) against $::env(CHECK_ODB)"
 read_db $::env(CHECK_ODB)
 set block [ord::get_db_block]
@@ -15,17 +17,33 @@ proc fail {text} {
   puts "check_views_lef: FAIL $text"
 }
 
-# Read the abstract's size and pins
+# Read the abstract's size, pins and obstructions
 set file [open $::env(CHECK_LEF)]
 set pin ""
 set macro ""
 set size {}
 set origin {0 0}
 set pins [dict create]
+set obstructing 0
+set obstructions [dict create]
+set rule_widths [dict create]
 foreach line [split [read $file] "\n"] {
   set words [regexp -all -inline {\S+} $line]
   set keyword [lindex $words 0]
-  if {$keyword eq "MACRO"} {
+  if {$obstructing} {
+    if {$keyword eq "END"} {
+      set obstructing 0
+    } elseif {$keyword eq "LAYER"} {
+      set layer [lindex $words 1]
+      if {[lindex $words 2] eq "DESIGNRULEWIDTH"} {
+        dict set rule_widths $layer [lindex $words 3]
+      }
+    } elseif {$keyword eq "RECT"} {
+      dict lappend obstructions $layer [lrange $words 1 4]
+    }
+  } elseif {$keyword eq "OBS"} {
+    set obstructing 1
+  } elseif {$keyword eq "MACRO"} {
     set macro [lindex $words 1]
   } elseif {$keyword eq "SIZE" && $pin eq ""} {
     set size [list [lindex $words 1] [lindex $words 3]]
@@ -140,8 +158,104 @@ dict for {name entry} $pins {
   }
 }
 
+# Return a rectangle in um as a polygon set in database units
+proc rect_set {x1 y1 x2 y2 {margin 0}} {
+  set corners [lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $::dbu)}}]
+  lassign $corners x1 y1 x2 y2
+  odb::newSetFromRect [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]
+}
+
+# Find the routing layers up to the highest one with a pin
+set tech [ord::get_db_tech]
+set top 0
+dict for {name entry} $pins {
+  foreach rect [dict get $entry rects] {
+    set layer [$tech findLayer [lindex $rect 0]]
+    if {$layer ne "NULL" && [$layer getType] eq "ROUTING"} {
+      set top [expr {max($top, [$layer getRoutingLevel])}]
+    }
+  }
+}
+set routing {}
+foreach layer [$tech getLayers] {
+  if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] >= 1 && [$layer getRoutingLevel] <= $top} {
+    lappend routing $layer
+  }
+}
+if {[llength $routing] < 7} {
+  fail "the pins reach only [llength $routing] routing layers, so M1 to M7 cannot all be judged"
+}
+
+# Compare each layer's obstruction with the outline
+# A part of the outline that is neither obstructed nor near a pin of the layer
+# is open to the top's router. An obstruction closer to a pin than the spacing
+# that the layer's rules give the obstruction's width leaves the pin
+# unreachable. Without a DESIGNRULEWIDTH a router takes the obstruction for
+# wide metal.
+set outline [odb::newSetFromRect [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+set judged {}
+foreach layer $routing {
+  set name [$layer getName]
+  set width [$die dx]
+  if {[dict exists $rule_widths $name]} {
+    set width [expr {round([dict get $rule_widths $name] * $dbu)}]
+  }
+  set clearance [$layer getSpacing]
+  if {[$layer hasV55SpacingRules]} {
+    set clearance [expr {max($clearance, [$layer findV55Spacing $width 0])}]
+  }
+  set covered [odb::newSetFromRect 0 0 0 0]
+  set rects [expr {[dict exists $obstructions $name] ? [dict get $obstructions $name] : {}}]
+  foreach rect $rects {
+    set covered [odb::orSet $covered [rect_set {*}$rect]]
+  }
+  set open [odb::subtractSet $outline $covered]
+  set blocked {}
+  set count 0
+  dict for {pin entry} $pins {
+    foreach shape [dict get $entry rects] {
+      if {[lindex $shape 0] ne $name} {
+        continue
+      }
+      incr count
+      set keepout [rect_set {*}[lrange $shape 1 4] $clearance]
+      set open [odb::subtractSet $open $keepout]
+      if {[llength [odb::getRectangles [odb::andSet $covered $keepout]]]} {
+        lappend blocked $pin
+      }
+    }
+  }
+  set area 0.0
+  set bounds {}
+  set pieces [odb::getRectangles $open]
+  foreach piece $pieces {
+    set area [expr {$area + double([$piece dx]) * [$piece dy] / $dbu / $dbu}]
+    set corners [list [$piece xMin] [$piece yMin] [$piece xMax] [$piece yMax]]
+    if {![llength $bounds]} {
+      set bounds $corners
+    }
+    lassign $bounds x1 y1 x2 y2
+    set bounds [list [expr {min($x1, [$piece xMin])}] [expr {min($y1, [$piece yMin])}] \
+      [expr {max($x2, [$piece xMax])}] [expr {max($y2, [$piece yMax])}]]
+  }
+  set extent [join [lmap value $bounds {format %.3f [expr {double($value) / $dbu}]}] " "]
+  if {[llength $pieces]} {
+    fail [format "%s leaves %.3f um2 of the outline unobstructed outside its pins, within %s in %d %s" \
+      $name $area $extent [llength $pieces] [expr {[llength $pieces] == 1 ? "rectangle" : "rectangles"}]]
+  }
+  if {[llength $blocked]} {
+    fail [format "%s obstruction reaches within %.3f um of %d of its %d pin shapes, first %s" \
+      $name [expr {double($clearance) / $dbu}] [llength $blocked] $count [lindex $blocked 0]]
+  }
+  if {![llength $pieces] && ![llength $blocked]} {
+    puts [format "check_views_lef: %s obstructed over the outline in %d %s, %d pin shapes open with %.3f um around" \
+      $name [llength $rects] [expr {[llength $rects] == 1 ? "rectangle" : "rectangles"}] $count [expr {double($clearance) / $dbu}]]
+    lappend judged $name
+  }
+}
+
 if {[llength $failures]} {
-  puts "check_views_lef: FAIL, mismatches: [llength $failures], in $checked ports"
+  puts "check_views_lef: FAIL, mismatches: [llength $failures], in $checked ports and [llength $routing] routing layers"
   exit 1
 }
-puts "check_views_lef: PASS, $checked ports with direction, use, shape and edge"
+puts "check_views_lef: PASS, $checked ports with direction, use, shape and edge, [join $judged " "] obstructed outside the pins"

@@ -19,7 +19,7 @@ fi
 describe() {
   case $1 in
     rce.gds) echo "routed GDS, a copy of the flow's 6_final.gds" ;;
-    rce.lef) echo "abstract, write_abstract_lef -bloat_occupied_layers" ;;
+    rce.lef) echo "abstract, routing layers obstructed over the die except at the pins" ;;
     rce.v) echo "netlist without fill, decap, tap and endcap cells (write_verilog -remove_cells)" ;;
     rce_phys.v) echo "netlist of every cell with supply connections (write_verilog -include_pwr_gnd)" ;;
     rce_pins.tsv) echo "edge, layer and centre of every signal pin" ;;
