@@ -193,11 +193,14 @@ signoff:
 flow-final:
 	$(ORFS) finish
 
+# SIGNOFF_FLAGS passes --release and --record for a release build
+SIGNOFF_FLAGS ?=
+
 signoff-run:
-	signoff run signoff/rce.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)
+	signoff run signoff/rce.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
 signoff-run-eco:
-	signoff run signoff/rce_eco.toml -j $(NUM_CORES) --out $(SIGNOFF_ECO_OUT)
+	signoff run signoff/rce_eco.toml -j $(NUM_CORES) --out $(SIGNOFF_ECO_OUT) $(SIGNOFF_FLAGS)
 
 scan-shift-final:
 	$(MAKE) --no-print-directory scan-shift ODB=$(FINAL)

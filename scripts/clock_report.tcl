@@ -115,6 +115,9 @@ set port_registers [port_registers $registers]
 puts "clock_report: input ports without a timed path: $::untimed_inputs"
 puts "clock_report: [dict size $port_registers] registers on port paths"
 
+# Port registers stay within 30 ps of their clock's mean arrival
+set port_limit 30.0
+
 # Report each clock at each corner
 foreach clock {clk ring_clk} {
   set arrivals {}
@@ -188,6 +191,10 @@ foreach clock {clk ring_clk} {
     if {$worst ne ""} {
       puts [format "clock_report: %s %s: port registers at most %.1f ps from the mean (%s, %s)" \
         $clock $scene [expr {abs($worst_offset)}] $worst [dict get $ports $worst]]
+      if {abs($worst_offset) > $port_limit} {
+        missing [format "%s %s: port register %s is %.1f ps from the mean, over %.1f ps" \
+          $clock $scene $worst [expr {abs($worst_offset)}] $port_limit]
+      }
     }
   }
 }
@@ -246,7 +253,7 @@ if {$srams != 11} {
 
 # Verdict
 if {$failures} {
-  puts "clock_report: FAIL, $failures missing or unmeasured"
+  puts "clock_report: FAIL, $failures missing, unmeasured or over the limit"
   exit 1
 }
 puts "clock_report: every figure measured"
