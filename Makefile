@@ -148,7 +148,8 @@ CLOCK_ODB = $(if $(filter file,$(origin ODB)),$(if $(wildcard $(CLOCK_RESULTS)/6
 clock-report:
 	$(RUN) RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report CLOCK_ODB=$(CLOCK_ODB)
 
-# The report must fail on a copy with one grid bank off the clock tree
+# The report must fail on a copy with one grid bank off the clock tree, and on
+# one with a tile-port register clocked late
 clock-report-fault:
 	$(RUN) RUN_SCRIPT=$(CURDIR)/tests/faults/sram_clock_open.tcl RUN_LOG_NAME_STEM=sram_clock_open \
 	  CLOCK_ODB=$(CLOCK_ODB) FAULT_ODB=$(BUILD)/sram_clock_fault.odb
@@ -159,6 +160,17 @@ clock-report-fault:
 	  echo "clock-report-fault: the copy with an open SRAM clock failed, as it must"; \
 	else \
 	  echo "clock-report-fault: the report failed, but not on the open SRAM clock"; \
+	  exit 1; \
+	fi
+	$(RUN) RUN_SCRIPT=$(CURDIR)/tests/faults/port_clock_late.tcl RUN_LOG_NAME_STEM=port_clock_late \
+	  CLOCK_ODB=$(CLOCK_ODB) FAULT_ODB=$(BUILD)/port_clock_fault.odb
+	@if $(MAKE) --no-print-directory clock-report ODB=$(BUILD)/port_clock_fault.odb; then \
+	  echo "clock-report-fault: the copy with a late port register passed, which it must not"; \
+	  exit 1; \
+	elif grep -q "FAIL clk .*: port register .* over 30.0 ps" $(BUILD)/logs/asap7/rce/base/clock_report.log; then \
+	  echo "clock-report-fault: the copy with a late port register failed, as it must"; \
+	else \
+	  echo "clock-report-fault: the report failed, but not on the late port register"; \
 	  exit 1; \
 	fi
 
