@@ -555,9 +555,13 @@ set shift_endpoints [shift_only [mode_endpoints $modes_before shift]]
 remove_fillers
 
 # Changed nets are estimated from their global routes, or with
-# ECO_ESTIMATE=placement from their placement: on the closed database the
-# resizer could not build trees from global routes (RSZ-0074, a route that
-# reaches one of a net's two pins), on its guides and on fresh ones alike.
+# ECO_ESTIMATE=placement from their placement. On the closed database the
+# resizer cannot build trees from global routes (RSZ-0074). Its guides date
+# from before the closure's detailed route, which gave the new cells their
+# access points, and where such a pin straddles a GCell row the guide ends
+# one GCell from the access point. A fresh global route gives the routed
+# nets no route at all, so a net whose pins share one GCell on two layers
+# fails too.
 set ::eco_estimate global_routing
 if {[env_var_exists_and_non_empty ECO_ESTIMATE]} {
   set ::eco_estimate $::env(ECO_ESTIMATE)
@@ -565,9 +569,6 @@ if {[env_var_exists_and_non_empty ECO_ESTIMATE]} {
 
 # Guides are normally kept in the database. Without them, route the whole
 # design globally, so that the changed nets are routed against real usage.
-# The closed database's guides stopped the resizer (RSZ-0074, a route that
-# reaches one of a net's pins), so the kit-update ECO sets ECO_GLOBAL_ROUTE
-# and routes globally afresh.
 if {![grt::have_routes]} {
   puts "eco: the database holds no global routes, so the design is routed globally first"
   global_route
@@ -851,10 +852,11 @@ foreach net [$block getNets] {
 puts "eco: non-default rule taken off $ndr_dropped routed nets, kept on $ndr_kept nets routed anew"
 
 # The router can stop with DRT-1231 on a pin of a net that the ECO did not
-# touch, whose old wire no longer meets an access point. Remove that net's
-# wire and route again; the routing done so far stays in the database. On
-# closure-2 it stopped so twice, each time on one scan-enable pin, the
-# second time 50 minutes in.
+# touch. The base route left that net's wire split square on the pin exactly
+# at the edge of one of its workers (the long M2 scan-enable pin of SDFHx1).
+# Read back, the wire end brings the pin into the worker across the edge,
+# which holds none of the pin's access points. Remove that net's wire and
+# route again; the routing done so far stays in the database.
 set attempt 1
 while {1} {
   puts "eco: detailed route, attempt $attempt"

@@ -85,8 +85,8 @@ $(ECO_RESULTS)/6_0_start.spef: $(ECO_SOURCE)/6_final.odb $(BANNED_LIST)
 # The ECO repairs with the closure's margins and port-register step
 # (mk/closure.mk)
 # The resizer cannot build trees from the closed database's global routes
-# (RSZ-0074), so the ECO routes globally afresh and estimates the changed
-# nets from placement
+# (RSZ-0074, flow/eco.tcl gives the cause), so the ECO routes globally afresh
+# and estimates the changed nets from placement
 ECO_START = ECO_GLOBAL_ROUTE=1 ECO_ESTIMATE=placement
 
 eco: $(ECO_RESULTS)/6_final.gds
