@@ -47,11 +47,23 @@ set buffer_height [microns [$buffer_master getHeight]]
 # which then stand between their pins and the macros instead of across them
 set row_top [expr {[microns [$core yMax]] - $::env(NORTH_STRIP)}]
 
+# The trig table stands under the range column, or in the row east of it
+# with its pins facing the range column's across the west channel
+set trig_in_row [expr {[info exists ::env(TRIG_TABLE_IN_ROW)] && $::env(TRIG_TABLE_IN_ROW)}]
+
 # Share the width that the macros leave among the five pin channels, which
 # carry the read data down to the band and hold the SRAM input buffers at
-# their mouths. No pocket is then left beside the last bank.
-set spare [expr {$core_right - $core_left - $buffer_width - 8 * $bank_width}]
-set channel [expr {floor(100.0 * $spare / 5.0) / 100.0}]
+# their mouths. No pocket is then left beside the last bank. WEST_CHANNEL_WIDTH
+# sets the west channel alone, and the four bank channels share the rest.
+set spare [expr {$core_right - $core_left - ($trig_in_row ? 2 : 1) * $buffer_width - 8 * $bank_width}]
+if {[info exists ::env(WEST_CHANNEL_WIDTH)]} {
+  set west_channel $::env(WEST_CHANNEL_WIDTH)
+  set channel [expr {floor(100.0 * ($spare - $west_channel) / 4.0) / 100.0}]
+  puts [format "West pin channel: %.2f um" $west_channel]
+} else {
+  set channel [expr {floor(100.0 * $spare / 5.0) / 100.0}]
+  set west_channel $channel
+}
 if {$channel < $::env(CHANNEL_WIDTH)} {
   error [format "pin channels of %.2f um are narrower than %.2f um" $channel $::env(CHANNEL_WIDTH)]
 }
@@ -84,11 +96,17 @@ foreach inst $range_buffers {
   set y [expr {[microns [[$inst getBBox] yMin]] - $gap}]
 }
 
-# Place the trig table under the range column, pins east
-place $trig_table $core_left [expr {$y - $buffer_height}] R180
+# Place the trig table under the range column, pins east, or flush under the
+# north strip across the west channel, pins west
+if {$trig_in_row} {
+  place $trig_table [expr {$core_left + $buffer_width + $west_channel}] [expr {$row_top - $buffer_height}] MX
+  set x [microns [[$trig_table getBBox] xMax]]
+} else {
+  place $trig_table $core_left [expr {$y - $buffer_height}] R180
+  set x [expr {$core_left + $buffer_width + $west_channel}]
+}
 
 # Place the grid banks as facing pairs, each pair around one pin channel
-set x [expr {$core_left + $buffer_width + $channel}]
 set row_bottom [expr {$row_top - $bank_height}]
 for {set pair 0} {$pair < 4} {incr pair} {
   place [dict get $banks [expr {2 * $pair}]] $x $row_bottom R180
@@ -98,6 +116,9 @@ for {set pair 0} {$pair < 4} {incr pair} {
 
 # Block placement in each pin channel, between the macro edges as placed
 set walls [list [lindex $range_buffers 1] [dict get $banks 0]]
+if {$trig_in_row} {
+  set walls [list [lindex $range_buffers 1] $trig_table]
+}
 for {set pair 0} {$pair < 4} {incr pair} {
   lappend walls [dict get $banks [expr {2 * $pair}]] [dict get $banks [expr {2 * $pair + 1}]]
 }

@@ -46,13 +46,19 @@ set core_area [expr {($cell_area + $macro_area) / $utilization}]
 set width [expr {ceil(sqrt($core_area * $aspect) / $site_width) * $site_width}]
 set height [expr {round($width / $aspect / $row_height) * $row_height}]
 
-# Check that the macro row and the west column fit
+# Check that the macro row and the west column fit. The trig table stands
+# under the range column, or in the row east of it where TRIG_TABLE_IN_ROW is set.
+set trig_in_row [expr {[info exists ::env(TRIG_TABLE_IN_ROW)] && $::env(TRIG_TABLE_IN_ROW)}]
 set bank [$db findMaster fakeram_256x128]
 set buffer [$db findMaster fakeram_256x64]
 set bank_width [expr {double([$bank getWidth]) / $microns}]
 set buffer_width [expr {double([$buffer getWidth]) / $microns}]
-set column_height [expr {3.0 * [$buffer getHeight] / $microns}]
-set row_width [expr {$buffer_width + 8 * $bank_width + 5 * $::env(CHANNEL_WIDTH)}]
+set column_height [expr {($trig_in_row ? 2.0 : 3.0) * [$buffer getHeight] / $microns}]
+set channels [expr {5 * $::env(CHANNEL_WIDTH)}]
+if {[info exists ::env(WEST_CHANNEL_WIDTH)]} {
+  set channels [expr {$::env(WEST_CHANNEL_WIDTH) + 4 * $::env(CHANNEL_WIDTH)}]
+}
+set row_width [expr {($trig_in_row ? 2 : 1) * $buffer_width + 8 * $bank_width + $channels}]
 if {$width < $row_width + 10.0} {
   error "core width [format %.2f $width] um leaves no room beside the macro row of [format %.2f $row_width] um"
 }

@@ -36,7 +36,7 @@ proc span {insts} {
 # Find the placed macros
 set range_buffers {}
 set banks {}
-set trig_bottom ""
+set trig ""
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[string match *u_range_buffer* $name] && [[$inst getMaster] isBlock]} {
@@ -44,10 +44,10 @@ foreach inst [$block getInsts] {
   } elseif {[string match *g_bank* $name] && [[$inst getMaster] isBlock]} {
     lappend banks $inst
   } elseif {[string match *u_trig* $name] && [[$inst getMaster] isBlock]} {
-    set trig_bottom [microns [[$inst getBBox] yMin]]
+    set trig $inst
   }
 }
-if {$trig_bottom eq "" || [llength $range_buffers] != 2 || [llength $banks] != 8} {
+if {$trig eq "" || [llength $range_buffers] != 2 || [llength $banks] != 8} {
   error "macros are missing, so the pin regions cannot be set"
 }
 
@@ -56,8 +56,17 @@ set core_bottom [microns [$core yMin]]
 set core_left [microns [$core xMin]]
 set core_right [microns [$core xMax]]
 
-# West edge under the trig table: score low, clock and reset in the middle, pose high
-set west_top [expr {$trig_bottom - 2.0}]
+# Find the bottom of the west column: the trig table where it stands under
+# the range column, else the lower range buffer
+set column_bottom 1e30
+foreach inst [concat $range_buffers $trig] {
+  if {[[$inst getBBox] xMin] == [$core xMin]} {
+    set column_bottom [expr {min($column_bottom, [microns [[$inst getBBox] yMin]])}]
+  }
+}
+
+# West edge under the west column: score low, clock and reset in the middle, pose high
+set west_top [expr {$column_bottom - 2.0}]
 set west_height [expr {$west_top - $core_bottom}]
 set score_top [expr {$core_bottom + 0.4 * $west_height}]
 set clock_top [expr {$core_bottom + 0.5 * $west_height}]

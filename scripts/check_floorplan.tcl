@@ -2,10 +2,28 @@
 
 source $::env(FLOW_SCRIPTS)/common.tcl
 
-# Targets of the specification
-set target_utilization 0.56
-set target_aspect 1.4
-set channel_width 10.0
+# Targets of the specification, for the base block or for the derivative
+# that the flow names in DERIVATIVE
+set derivative base
+if {[info exists ::env(DERIVATIVE)]} {
+  set derivative $::env(DERIVATIVE)
+}
+if {$derivative eq "base"} {
+  set target_utilization 0.56
+  set target_aspect 1.4
+  set channel_width 10.0
+  set trig_in_row 0
+} elseif {$derivative eq "compact"} {
+  set utilization_range {0.63 0.65}
+  set aspect_range {1.2 1.6}
+  set die_limit 34000.0
+  set channel_width 8.2
+  set west_channel_width 6.0
+  set trig_in_row [expr {[info exists ::env(TRIG_TABLE_IN_ROW)] && $::env(TRIG_TABLE_IN_ROW)}]
+} else {
+  puts "check_floorplan: FAIL no targets for the derivative $derivative"
+  exit 1
+}
 set north_strip 5.4
 set strip_rows 8
 set top_signal_layer M7
@@ -66,10 +84,26 @@ puts "Placement is [expr {$legalized ? "legalized" : "global only"}]"
 puts "== outline"
 set width [um [$core dx]]
 set height [um [$core dy]]
-check [near [expr {$width / $height}] $target_aspect 0.01] \
-  [format "core %.3f x %.3f um, aspect %.3f (target %.1f)" $width $height [expr {$width / $height}] $target_aspect]
-check [expr {$::env(OUTLINE_UTILIZATION) == $target_utilization && $::env(OUTLINE_ASPECT) == $target_aspect}] \
-  "outline settings $::env(OUTLINE_UTILIZATION) and $::env(OUTLINE_ASPECT)"
+if {$derivative eq "base"} {
+  check [near [expr {$width / $height}] $target_aspect 0.01] \
+    [format "core %.3f x %.3f um, aspect %.3f (target %.1f)" $width $height [expr {$width / $height}] $target_aspect]
+  check [expr {$::env(OUTLINE_UTILIZATION) == $target_utilization && $::env(OUTLINE_ASPECT) == $target_aspect}] \
+    "outline settings $::env(OUTLINE_UTILIZATION) and $::env(OUTLINE_ASPECT)"
+} else {
+  # Judge the derivative's outline by its limits and its own settings
+  lassign $aspect_range aspect_low aspect_high
+  lassign $utilization_range utilization_low utilization_high
+  set aspect [expr {$width / $height}]
+  check [expr {$aspect >= $aspect_low && $aspect <= $aspect_high && [near $aspect $::env(OUTLINE_ASPECT) 0.01]}] \
+    [format "core %.3f x %.3f um, aspect %.3f (set %s, allowed %.1f to %.1f)" $width $height $aspect \
+      $::env(OUTLINE_ASPECT) $aspect_low $aspect_high]
+  set die_area [expr {[um [$die dx]] * [um [$die dy]]}]
+  check [expr {$die_area <= $die_limit}] \
+    [format "die %.3f x %.3f um, %.0f um2 (at most %.0f)" [um [$die dx]] [um [$die dy]] $die_area $die_limit]
+  check [expr {$::env(OUTLINE_UTILIZATION) >= $utilization_low && $::env(OUTLINE_UTILIZATION) <= $utilization_high}] \
+    "outline utilization set to $::env(OUTLINE_UTILIZATION) (allowed $utilization_low to $utilization_high)"
+  set target_utilization $::env(OUTLINE_UTILIZATION)
+}
 
 # Starting utilization, from the floorplan before any repair or buffering
 set floorplan_db [odb::dbDatabase_create]
@@ -117,8 +151,14 @@ proc clock_pin {inst} {
   set box [[$inst findITerm clk] getBBox]
   list [um [$box xMin]] [um [$box yMin]]
 }
+set trig_orientation R180
+set trig_pins east
+if {$trig_in_row} {
+  set trig_orientation MX
+  set trig_pins west
+}
 foreach {inst orientation pins} [list \
-    [lindex $buffers 0] R180 east [lindex $buffers 1] R180 east $trig R180 east \
+    [lindex $buffers 0] R180 east [lindex $buffers 1] R180 east $trig $trig_orientation $trig_pins \
     [dict get $banks 0] R180 east [dict get $banks 1] MX west \
     [dict get $banks 2] R180 east [dict get $banks 3] MX west \
     [dict get $banks 4] R180 east [dict get $banks 5] MX west \
@@ -131,7 +171,8 @@ foreach {inst orientation pins} [list \
     "[$inst getName] is [$inst getOrient] (wants $orientation), clock pin on the $pins edge at the south end"
 }
 
-# Positions: range column and banks flush north, trig under the column
+# Positions: range column and banks flush north, trig under the column or
+# flush north beside it
 proc edge {inst side} {
   um [[$inst getBBox] $side]
 }
@@ -139,7 +180,11 @@ set core_top [um [$core yMax]]
 set core_left [um [$core xMin]]
 set core_right [um [$core xMax]]
 set row_top [expr {$core_top - $north_strip}]
-foreach inst [concat [lindex $buffers 0] [dict values $banks]] {
+set flush [concat [lindex $buffers 0] [dict values $banks]]
+if {$trig_in_row} {
+  lappend flush $trig
+}
+foreach inst $flush {
   check [near [edge $inst yMax] $row_top] \
     [format "%s stands under the north strip, top at %.3f um (wants %.3f)" [$inst getName] [edge $inst yMax] $row_top]
 }
@@ -159,11 +204,22 @@ set lower_gap [expr {[edge $lower yMin] - [edge $trig yMax]}]
 check [expr {[near [edge $upper xMin] $core_left] && [near [edge $lower xMin] $core_left]
     && $upper_gap >= $gap - 0.001 && $upper_gap <= $gap + 0.1}] \
   [format "range buffers stand as one column on the west edge, %.3f um apart (wants %.3f)" $upper_gap $gap]
-check [expr {[near [edge $trig xMin] $core_left] && $lower_gap >= $gap - 0.001 && $lower_gap <= $gap + 0.1}] \
-  [format "trig table is on the west edge under the range column, %.3f um below it (wants %.3f)" $lower_gap $gap]
+if {$trig_in_row} {
+  set west_channel [expr {[edge $trig xMin] - [edge $lower xMax]}]
+  check [expr {$west_channel >= $west_channel_width - 0.01 && [near [edge $trig xMax] [edge [dict get $banks 0] xMin]]}] \
+    [format "trig table stands %.3f um east of the range column (at least %.1f), back to back with bank 0" \
+      $west_channel $west_channel_width]
+} else {
+  check [expr {[near [edge $trig xMin] $core_left] && $lower_gap >= $gap - 0.001 && $lower_gap <= $gap + 0.1}] \
+    [format "trig table is on the west edge under the range column, %.3f um below it (wants %.3f)" $lower_gap $gap]
+}
 
-# Channels between facing pin edges
+# Channels between facing pin edges. The west channel of the derivative has
+# its own width, and the four bank channels share the rest.
 set walls [list [lindex $buffers 1] [dict get $banks 0]]
+if {$trig_in_row} {
+  set walls [list [lindex $buffers 1] $trig]
+}
 for {set pair 0} {$pair < 4} {incr pair} {
   lappend walls [dict get $banks [expr {2 * $pair}]] [dict get $banks [expr {2 * $pair + 1}]]
   if {$pair < 3} {
@@ -180,13 +236,18 @@ foreach {west east} $walls {
   set bottom [expr {max([[$west getBBox] yMin], [[$east getBBox] yMin])}]
   set top [expr {max([[$west getBBox] yMax], [[$east getBBox] yMax])}]
   lappend channels [list $left $bottom $right $top]
-  lappend widths [um [expr {$right - $left}]]
-  check [expr {[um [expr {$right - $left}]] >= $channel_width - 0.01}] \
-    [format "channel east of %s is %.3f um wide (at least %.1f)" [$west getName] [um [expr {$right - $left}]] $channel_width]
+  set minimum $channel_width
+  if {[info exists west_channel_width] && $west eq [lindex $buffers 1]} {
+    set minimum $west_channel_width
+  } else {
+    lappend widths [um [expr {$right - $left}]]
+  }
+  check [expr {[um [expr {$right - $left}]] >= $minimum - 0.01}] \
+    [format "channel east of %s is %.3f um wide (at least %.1f)" [$west getName] [um [expr {$right - $left}]] $minimum]
 }
 check [expr {[tcl::mathfunc::max {*}$widths] - [tcl::mathfunc::min {*}$widths] < 0.1}] \
-  [format "the five channels share the spare width equally (%.3f to %.3f um)" \
-    [tcl::mathfunc::min {*}$widths] [tcl::mathfunc::max {*}$widths]]
+  [format "the %s channels share the spare width equally (%.3f to %.3f um)" \
+    [expr {[info exists west_channel_width] ? "four bank" : "five"}] [tcl::mathfunc::min {*}$widths] [tcl::mathfunc::max {*}$widths]]
 
 # Keep-outs: a full blockage over each channel, a partial one at each mouth, no rows inside
 puts "== keep-outs"
@@ -254,7 +315,12 @@ proc span {insts} {
   }
   list $low $high
 }
-set trig_bottom [um [[$trig getBBox] yMin]]
+set column_bottom 1e30
+foreach inst [concat $buffers $trig] {
+  if {[near [edge $inst xMin] $core_left]} {
+    set column_bottom [expr {min($column_bottom, [edge $inst yMin])}]
+  }
+}
 lassign [span $buffers] range_low range_high
 lassign [span [dict values $banks]] bank_low bank_high
 set wrong {}
@@ -277,7 +343,7 @@ foreach bterm [$block getBTerms] {
     lappend wrong "$name on [[$box getTechLayer] getName]"
   }
   if {[regexp {^(pose_|score_|clk$|rst_n$)} $name]} {
-    set good [expr {[$box xMin] == [$die xMin] && $y < $trig_bottom}]
+    set good [expr {[$box xMin] == [$die xMin] && $y < $column_bottom}]
   } elseif {[string match range_* $name]} {
     set good [expr {[$box yMax] == [$die yMax] && $x >= $range_low && $x <= $range_high}]
   } elseif {[string match tile_* $name]} {
