@@ -589,6 +589,57 @@ clocked with its registers and its pin sees a short wire (design review R7).
 Registers on port paths arrive within 30 ps of the mean arrival of their
 clock; the flow moves those further off toward it after the tree is built.
 
+Compact derivative
+~~~~~~~~~~~~~~~~~~
+
+The compact derivative is the same block on a smaller die: at most
+34,000 um\ :sup:`2`, a rectangle between 1.2 : 1 and 1.6 : 1, with the pin
+edges, ports, clocks, modes, constraints, layers, Vt mix and drop budget of
+the base. You build it as flow variant ``compact`` with
+``flow/config_compact.mk`` into ``build/compact`` (``make compact-synth``,
+``compact-floorplan``, ``compact-place`` and so on). It is built on the
+updated kit from synthesis on: every stage reads the kit's Liberty, layer RC
+and extraction rules under ``build/kit`` (``make kit-update``), and the
+banned cells are on the flow's dont-use list as well as marked in the
+Liberty, so none is ever mapped.
+
+At 64% starting utilization and 1.3 : 1 the core is 202.662 x 155.790 um
+and the die 206.982 x 160.110 um (33,140 um\ :sup:`2`, 12.3% under the
+base). The macro row, the west column with the trig table under the range
+buffers, the north strip and the pin edges are those of the base.
+
+The pin channels are sized from the base's global route (``make
+channel-usage`` on its ``5_1_grt.odb``). At the busiest mouth, that of banks
+2 and 3, 451 routes cross the channel on M3, M5 and M7, 49% of the router's
+capacity of 61.7 tracks per um. The return path of a pair takes 250 to 260
+routes in its channel; in the two middle pairs about 100 of its nets run over
+the macros instead. The rest of the routes are the write data and control. At 90% of the capacity the 451 routes
+need 7.8 um, so a bank channel must be at least 8.2 um wide. The west
+channel faces the range buffers alone, whose busiest cut carried 248 routes
+(4.3 um), and is 6.0 um wide. The four bank channels share the rest of the
+width, 11.54 um each.
+
+The west column ends 23.4 um above the core's south edge, which leaves
+21.4 um of west edge for the pose, score, ``clk`` and ``rst_n`` pins
+(26.3 um on the base). The outline check needs a core at least 146 um tall
+for the column. A shallower core would take the trig table into the macro
+row, east of the range column and mirrored so that its pins face the range
+buffers' across the west channel (``TRIG_TABLE_IN_ROW``); that row needs a
+core at least 216 um wide.
+
+The logic band is 66.4 um tall against the base's 71.2 um and holds the
+cells at 55% of its free area against 45%. The placement density follows
+that utilization with a tenth of the free room above it
+(``PLACE_DENSITY_LB_ADDON``), so the cells spread over the whole band, the
+south-east corner included. The three outlines that were tried are
+compared in the run record compact-trial-3.
+
+The floorplan check holds the derivative to a die of at most
+34,000 um\ :sup:`2`, an aspect within 1.2 to 1.6 and within 0.01 of its
+setting, a starting utilization within 1% of its setting and a setting of
+63% to 65%, a west channel of at least 6.0 um, bank channels of at least
+8.2 um and equal, and the trig table where ``TRIG_TABLE_IN_ROW`` puts it.
+
 Scan
 ----
 

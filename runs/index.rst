@@ -164,3 +164,36 @@ without taps and macros.
      - 51,897
      - 7,482
      - :doc:`eco-1`
+   * - compact-trial-1
+     - 9876550
+     - global route, compact derivative on the updated kit: 1.4 : 1 at 64%, base west column
+     - +24.1 placed; -1.5 after the clock tree
+     - 0.0 placed; -0.002 after the tree
+     - not timed
+     - 0 on every layer, usage 25.41%
+     - not routed
+     - 51,994
+     - 7,481
+     - :doc:`compact-trial-1`
+   * - compact-trial-2
+     - 9876550
+     - global route, compact derivative on the updated kit: 1.55 : 1 at 64%, trig table in the row
+     - -115.0 placed; -52.2 after the clock tree
+     - -0.92 placed; -0.37 after the tree
+     - not timed
+     - 0 on every layer, usage 28.79%
+     - not routed
+     - 52,882
+     - 7,622
+     - :doc:`compact-trial-2`
+   * - compact-trial-3
+     - 9876550
+     - global route, compact derivative on the updated kit: 1.3 : 1 at 64%, base west column (chosen)
+     - +11.3 placed; +0.05 after the clock tree
+     - 0.0
+     - not timed
+     - 0 on every layer, usage 25.23%
+     - not routed
+     - 52,930
+     - 7,562
+     - :doc:`compact-trial-3`

@@ -105,6 +105,14 @@ Open, none of them a sign-off miss:
   stated power only; SRAM timing is typical only, so figures through an
   SRAM are estimates.
 
+**Compact derivative.** A derivative on a die of at most 34,000 um2 is
+under way as flow variant `compact` (`flow/config_compact.mk`), on the
+updated kit from synthesis on. Its floorplan was chosen from three trials
+through global route (`runs/compact-trial-1.rst` to `compact-trial-3.rst`):
+1.3 : 1 at 64%, die 206.982 x 160.110 um (33,140 um2), with no overflow at
+global route and no setup failure at SS after the clock tree. It has not been
+routed or signed off.
+
 ## RTL freeze
 
 The RTL is frozen at 9876550, the freeze commit: `rtl/` has not changed since, and
@@ -181,6 +189,10 @@ Other targets:
 | `make kit-update` | the kit update's Liberty, extraction rules and layer RC under `build/kit` |
 | `make banned-count` | banned instances of a database (`ODB=`) |
 | `make eco`, `eco-check` | kit-update ECO on the closed base into the `eco` flow variant, and its SRAM and banned-cell check |
+| `make compact-synth`, `compact-floorplan`, `compact-place`, `compact-cts`, `compact-route`, `compact-finish` | flow stages of the compact derivative (flow variant `compact`, updated kit) into `build/compact` |
+| `make compact-trial` | a floorplan trial of the derivative through global route into `build/compact-TRIAL`, with its settings on the command line |
+| `make compact-setup-report`, `compact-congestion-map`, `compact-check-floorplan`, `compact-check-place` | setup at SS, congestion map and checks of a derivative database (`ODB=`, `OUT=`, `TRIAL=`) |
+| `make channel-usage` | routes across each pin channel of a globally routed database (`ODB=`, `OUT=`) |
 
 `build/` is where every result goes; nothing in it is committed.
 
