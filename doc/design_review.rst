@@ -13,7 +13,9 @@ from a review of the changed floorplan (north strip for the load-port
 registers, equal pin channels, seeded bank output registers and cloned clock
 gates), again against the requirements and the plan alone. Entry L1 comes
 from the sign-off of the first routed build of that floorplan (run
-closure-1), not from a review.
+closure-1), not from a review. Entries D1 to D6 come from a review of the
+compact derivative's floorplan, again against the requirements and the plan
+alone.
 
 .. list-table::
    :header-rows: 1
@@ -179,3 +181,57 @@ closure-1), not from a review.
        (``MACRO_COLUMN_GAP``); the specification gives the gap.
      - ``check-floorplan`` (the gap, in CI); ``routing`` in the full sign-off
        run
+   * - D1
+     - The platform's adder map instantiates ``FAx1`` by name and ignores the
+       dont-use list, so a netlist of the two 16x16 multiplies alone would
+       hold about 450 banned full adders.
+     - high
+     - None needed: the flow's adder map is empty (``ADDER_MAP_FILE``), so
+       adders go through the cell mapper under the dont-use list, as in the
+       base.
+     - ``make banned-count`` on the derivative's synthesized netlist (0 of
+       47,898) and on its final database in ``make signoff-compact``
+   * - D2
+     - The channel sizing used 7.8 um for 451 routes, where 90% of 61.7
+       tracks per um gives 8.1 um, and it left out the 100 return-path nets
+       that ran over the middle pairs' macros; with them, 551 routes need
+       9.9 um against a floor of 8.2 um.
+     - low
+     - The floor is 10.0 um (``CHANNEL_WIDTH`` of the derivative and its
+       floorplan check); the chosen channels of 11.54 um meet it.
+     - ``make compact-check-floorplan``; ``make channel-usage`` on the
+       derivative's global route
+   * - D3
+     - The macro row leaves 0.022 um of the core's width spare, and an equal
+       share of 11.5455 um is on neither the site nor the M5 grid, so
+       channels snapped to the grid differ by 0.048 um.
+     - low
+     - None: the macro script places on the grid and the check accepts
+       channels within its tolerance; the channels came out 11.54 um each.
+     - ``make compact-check-floorplan``; ``routing`` in the derivative's
+       sign-off
+   * - D4
+     - The flow's core aspect ratio is height over width, so a setting of
+       1.3 would build a core 155.8 um wide that cannot hold the 189.3 um
+       macro row.
+     - low
+     - None: the outline script sizes the core itself with
+       ``OUTLINE_ASPECT`` as width over height (core 202.662 x 155.790 um).
+     - ``make compact-check-floorplan`` (aspect 1.301)
+   * - D5
+     - The 146 um floor on the core's height follows from the west column,
+       not from the west pins: at 146 um the 118 west pins would have
+       11.6 um of edge, which holds them only two tracks apart.
+     - low
+     - None for the chosen outline, whose 21.4 um of west edge holds the
+       pins three M4 tracks apart.
+     - pin placement and ``routing`` of the derivative's build
+   * - D6
+     - At 65% and an aspect of 1.46 to 1.50 the core is too short for the
+       west column and too narrow for the trig table in the row, and the
+       floorplan check's own rules pass it.
+     - low
+     - None: the outline script stops on either case before the floorplan
+       is written (column height and row width).
+     - ``flow/outline.tcl`` errors at floorplan
+

@@ -610,14 +610,15 @@ buffers, the north strip and the pin edges are those of the base.
 
 The pin channels are sized from the base's global route (``make
 channel-usage`` on its ``5_1_grt.odb``). At the busiest mouth, that of banks
-2 and 3, 451 routes cross the channel on M3, M5 and M7, 49% of the router's
-capacity of 61.7 tracks per um. The return path of a pair takes 250 to 260
-routes in its channel; in the two middle pairs about 100 of its nets run over
-the macros instead. The rest of the routes are the write data and control. At 90% of the capacity the 451 routes
-need 7.8 um, so a bank channel must be at least 8.2 um wide. The west
-channel faces the range buffers alone, whose busiest cut carried 248 routes
-(4.3 um), and is 6.0 um wide. The four bank channels share the rest of the
-width, 11.54 um each.
+2 and 3, 451 routes cross the 14.86 um channel on M3, M5 and M7, against the
+router's capacity of 61.7 tracks per um. The return path of a pair takes 250
+to 260 routes in its channel, and in the two middle pairs about 100 more of
+its nets run over the macros. If all of them come down into the channel, 551
+routes at 90% of the capacity need 9.9 um, so a bank channel must be at
+least 10.0 um wide. The west channel faces the range buffers alone, whose
+busiest cut carried 248 routes (4.5 um at 90%), and is 6.0 um wide. The four
+bank channels share the rest of the width, 11.54 um each, and are filled to
+77% at most.
 
 The west column ends 23.4 um above the core's south edge, which leaves
 21.4 um of west edge for the pose, score, ``clk`` and ``rst_n`` pins
@@ -638,7 +639,7 @@ The floorplan check holds the derivative to a die of at most
 34,000 um\ :sup:`2`, an aspect within 1.2 to 1.6 and within 0.01 of its
 setting, a starting utilization within 1% of its setting and a setting of
 63% to 65%, a west channel of at least 6.0 um, bank channels of at least
-8.2 um and equal, and the trig table where ``TRIG_TABLE_IN_ROW`` puts it.
+10.0 um and equal, and the trig table where ``TRIG_TABLE_IN_ROW`` puts it.
 
 Scan
 ----

@@ -28,9 +28,11 @@ export OUTLINE_ASPECT = 1.3
 export TRIG_TABLE_IN_ROW = 0
 
 # Channel widths from the global route of the base, where a bank pair's
-# channel carried at most 451 vertical routes, 259 of them the return path
+# channel carried at most 451 vertical routes and about 100 more return-path
+# nets ran over the macros; 551 routes at 90% of 61.7 tracks per um need
+# 9.9 um
 export WEST_CHANNEL_WIDTH = 6.0
-export CHANNEL_WIDTH = 8.2
+export CHANNEL_WIDTH = 10.0
 
 # Placement
 # Spread the cells over the whole band: the target density stands a tenth of

@@ -17,7 +17,7 @@ if {$derivative eq "base"} {
   set utilization_range {0.63 0.65}
   set aspect_range {1.2 1.6}
   set die_limit 34000.0
-  set channel_width 8.2
+  set channel_width 10.0
   set west_channel_width 6.0
   set trig_in_row [expr {[info exists ::env(TRIG_TABLE_IN_ROW)] && $::env(TRIG_TABLE_IN_ROW)}]
 } else {
