@@ -12,6 +12,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow
 
 # Own scripts run in the flow's environment
 RUN = $(ORFS) run
+RUN_LOGS = $(BUILD)/logs/asap7/rce/base
 
 # Flow stages
 .PHONY: synth floorplan place cts route finish gds
@@ -156,7 +157,7 @@ clock-report-fault:
 	@if $(MAKE) --no-print-directory clock-report ODB=$(BUILD)/sram_clock_fault.odb; then \
 	  echo "clock-report-fault: the copy with an open SRAM clock passed, which it must not"; \
 	  exit 1; \
-	elif grep -q "FAIL SRAM .* has no clock net" $(BUILD)/logs/asap7/rce/base/clock_report.log; then \
+	elif grep -q "FAIL SRAM .* has no clock net" $(RUN_LOGS)/clock_report.log; then \
 	  echo "clock-report-fault: the copy with an open SRAM clock failed, as it must"; \
 	else \
 	  echo "clock-report-fault: the report failed, but not on the open SRAM clock"; \
@@ -167,7 +168,7 @@ clock-report-fault:
 	@if $(MAKE) --no-print-directory clock-report ODB=$(BUILD)/port_clock_fault.odb; then \
 	  echo "clock-report-fault: the copy with a late port register passed, which it must not"; \
 	  exit 1; \
-	elif grep -q "FAIL clk .*: port register .* over 30.0 ps" $(BUILD)/logs/asap7/rce/base/clock_report.log; then \
+	elif grep -q "FAIL clk .*: port register .* over 30.0 ps" $(RUN_LOGS)/clock_report.log; then \
 	  echo "clock-report-fault: the copy with a late port register failed, as it must"; \
 	else \
 	  echo "clock-report-fault: the report failed, but not on the late port register"; \
@@ -264,7 +265,7 @@ congestion-map-fault:
 	  OUT=$(BUILD)/congestion_fault.png; then \
 	  echo "congestion-map-fault: the placed database passed, which it must not"; \
 	  exit 1; \
-	elif grep -q "FAIL .* holds no global routing data" $(BUILD)/logs/asap7/rce/base/congestion_map.log; then \
+	elif grep -q "FAIL .* holds no global routing data" $(RUN_LOGS)/congestion_map.log; then \
 	  echo "congestion-map-fault: the placed database failed, as it must"; \
 	else \
 	  echo "congestion-map-fault: the map failed, but not for want of routing data"; \

@@ -8,16 +8,27 @@
 # incrementally and writes fill, reports and GDS. Sign-off and the kit-update
 # ECO start from its 6_final.odb.
 
+# The compact derivative's closure runs these rules with DERIVATIVE=compact
+# and BUILD naming its folder (make compact-closure). It starts from the
+# derivative's routed database and is timed and extracted with the updated
+# kit's views, as the kit-update ECO is.
+ifeq ($(DERIVATIVE),compact)
+CLOSURE_SOURCE = $(BUILD)/results/asap7/rce/compact
+CLOSURE_VARIANT = compact_closed
+else
 CLOSURE_SOURCE = $(BUILD)/results/asap7/rce/base
-CLOSURE_RESULTS = $(BUILD)/results/asap7/rce/closed
+CLOSURE_VARIANT = closed
+endif
+CLOSURE_RESULTS = $(BUILD)/results/asap7/rce/$(CLOSURE_VARIANT)
 CLOSURE_SPEF = $(CLOSURE_RESULTS)/6_0_start.spef
 KIT_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 KIT_MACRO_LIBS = $(foreach name,fakeram_256x128 fakeram_256x64,$(KIT_LIB_DIR)/$(name).lib)
 KIT_LIBS = $(foreach family,AO INVBUF OA SEQ SIMPLE,$(foreach vt,LVT RVT SLVT, \
   $(wildcard $(KIT_LIB_DIR)/asap7sc7p5t_$(family)_$(vt)_$(1)_nldm_2*.lib*))) $(KIT_MACRO_LIBS)
-CLOSURE_VIEWS = CORNERS='SS TT FF' 'SS_LIB_FILES=$(call KIT_LIBS,SS)' 'TT_LIB_FILES=$(call KIT_LIBS,TT)' \
+INSTALLED_VIEWS = CORNERS='SS TT FF' 'SS_LIB_FILES=$(call KIT_LIBS,SS)' 'TT_LIB_FILES=$(call KIT_LIBS,TT)' \
   'FF_LIB_FILES=$(call KIT_LIBS,FF)' 'LIB_FILES=$(call KIT_LIBS,SS)' \
   RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules BANNED_CELLS=
+CLOSURE_VIEWS = $(if $(filter compact,$(DERIVATIVE)),$(ECO_VIEWS),$(INSTALLED_VIEWS))
 # Setup is repaired 10 ps beyond the target and slew 5% beyond the limit,
 # because routing the touched nets moves them again.
 # Port registers beyond 25 ps of their clock's mean are moved behind a buffer
@@ -28,7 +39,7 @@ CLOSURE_MARGINS = ECO_SETUP_MARGIN=10 ECO_SLEW_MARGIN=5 ECO_CAP_MARGIN=5 ECO_POR
 
 .PHONY: closure closure-repair closure-extract
 $(CLOSURE_SPEF): $(CLOSURE_SOURCE)/6_final.odb
-	$(RUN) FLOW_VARIANT=closed RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_closure_extract \
+	$(RUN) FLOW_VARIANT=$(CLOSURE_VARIANT) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_closure_extract \
 	  $(CLOSURE_VIEWS) ECO_STEP=extract ECO_ODB=$(CLOSURE_SOURCE)/6_final.odb ECO_SPEF=$@
 
 closure-extract: $(CLOSURE_SPEF)
@@ -40,16 +51,16 @@ ECO_SCRIPTS = flow/eco.tcl flow/eco_mode_timing.tcl flow/eco_port_skew.tcl flow/
 closure: $(CLOSURE_RESULTS)/6_final.gds
 
 $(CLOSURE_RESULTS)/6_final.gds: $(CLOSURE_SPEF) $(ECO_SCRIPTS)
-	$(RUN) FLOW_VARIANT=closed RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_closure \
+	$(RUN) FLOW_VARIANT=$(CLOSURE_VARIANT) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_closure \
 	  $(CLOSURE_VIEWS) $(CLOSURE_MARGINS) ECO_ODB=$(CLOSURE_SOURCE)/6_final.odb \
 	  ECO_SDC=$(CLOSURE_SOURCE)/6_final.sdc ECO_SPEF=$(CLOSURE_SPEF)
-	$(ORFS) FLOW_VARIANT=closed do-6_report
+	$(ORFS) FLOW_VARIANT=$(CLOSURE_VARIANT) do-6_report
 	cp $(CLOSURE_RESULTS)/6_1_fill.sdc $(CLOSURE_RESULTS)/6_final.sdc
 	cp $(CLOSURE_SOURCE)/scan_chains.txt $(CLOSURE_RESULTS)/scan_chains.txt
-	$(ORFS) FLOW_VARIANT=closed do-gds
+	$(ORFS) FLOW_VARIANT=$(CLOSURE_VARIANT) do-gds
 
 # The closure up to the router, which writes 6_0_repaired.odb for judging
 closure-repair: $(CLOSURE_SPEF)
-	$(RUN) FLOW_VARIANT=closed RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_closure_repair \
+	$(RUN) FLOW_VARIANT=$(CLOSURE_VARIANT) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_closure_repair \
 	  $(CLOSURE_VIEWS) $(CLOSURE_MARGINS) ECO_STEP=repair ECO_ODB=$(CLOSURE_SOURCE)/6_final.odb \
 	  ECO_SPEF=$(CLOSURE_SPEF)

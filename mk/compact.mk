@@ -90,3 +90,80 @@ channel-usage-fault:
 	else \
 	  cat $(CHANNEL_FAULT_LOG); echo "channel-usage-fault: the table failed, but not for want of routing data"; exit 1; \
 	fi
+
+# Base targets on the derivative. With DERIVATIVE=compact and BUILD naming the
+# derivative's folder, the closure (mk/closure.mk) and the project's own
+# checks run in the derivative's flow settings, in flow variant compact_closed.
+ifeq ($(DERIVATIVE),compact)
+ORFS = $(COMPACT_ORFS) WORK_HOME=$(BUILD) FLOW_VARIANT=compact_closed
+RUN_LOGS = $(BUILD)/logs/asap7/rce/compact_closed
+endif
+
+# Closure ECO on the routed derivative, into flow variant compact_closed
+COMPACT_CLOSED = $(COMPACT_BUILD)/results/asap7/rce/compact_closed
+COMPACT_FINAL = $(COMPACT_CLOSED)/6_final.odb
+
+.PHONY: compact-closure compact-closure-repair
+compact-closure compact-closure-repair: $(COMPACT_KIT)
+	$(MAKE) --no-print-directory $(subst compact-,,$@) DERIVATIVE=compact BUILD=$(COMPACT_BUILD)
+
+# Bump feed points of the derivative, written from its floorplan into the
+# committed signoff/rce_compact.bumps.toml; compact-bumps-check fails if the
+# floorplan has moved the M9 straps since
+COMPACT_FLOORPLAN = $(COMPACT_RESULTS)/2_floorplan.odb
+
+.PHONY: compact-bumps compact-bumps-check
+compact-bumps:
+	ODB=$(COMPACT_FLOORPLAN) OUT=signoff/rce_compact.bumps.toml openroad -exit -no_splash -no_init scripts/bumps.tcl
+
+compact-bumps-check:
+	mkdir -p $(COMPACT_BUILD)
+	ODB=$(COMPACT_FLOORPLAN) OUT=$(COMPACT_BUILD)/rce_compact.bumps.toml openroad -exit -no_splash -no_init scripts/bumps.tcl
+	diff signoff/rce_compact.bumps.toml $(COMPACT_BUILD)/rce_compact.bumps.toml
+
+# Full build and sign-off of the derivative: its flow to GDS, the closure ECO,
+# the bump check, the whole sign-off and the project's own checks on the
+# closed database. The four-state simulation runs on the RTL alone, which the
+# derivative shares, so it stays in make signoff. Each step counts, as there.
+SIGNOFF_COMPACT_OUT ?= build/signoff/rce_compact
+SIGNOFF_COMPACT_STEPS = compact-finish compact-closure compact-bumps-check signoff-run-compact \
+  scan-shift-compact scan-shift-fault-compact place-figures-compact clock-report-compact \
+  clock-report-fault-compact banned-count-compact
+
+.PHONY: signoff-compact signoff-run-compact scan-shift-compact scan-shift-fault-compact place-figures-compact \
+  clock-report-compact clock-report-fault-compact banned-count-compact
+signoff-compact:
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_COMPACT_STEPS); do \
+	  echo "signoff-compact: $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); echo "signoff-compact: $$step passed"; \
+	  else \
+	    failed=$$((failed + 1)); echo "signoff-compact: $$step FAILED"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+signoff-run-compact:
+	signoff run signoff/rce_compact.toml -j $(NUM_CORES) --out $(SIGNOFF_COMPACT_OUT) $(SIGNOFF_FLAGS)
+
+scan-shift-compact:
+	$(MAKE) --no-print-directory scan-shift ODB=$(COMPACT_FINAL) SCAN_SHIFT_OUT=build/scan-sim-compact
+
+scan-shift-fault-compact:
+	$(MAKE) --no-print-directory scan-shift-fault ODB=$(COMPACT_FINAL) SCAN_SHIFT_OUT=build/scan-sim-compact
+
+place-figures-compact:
+	$(MAKE) --no-print-directory place-figures CHECK_ODB=$(COMPACT_FINAL) DERIVATIVE=compact BUILD=$(COMPACT_BUILD)
+
+# The kit's Liberty and layer RC come with the derivative's flow settings
+clock-report-compact:
+	$(MAKE) --no-print-directory clock-report ODB=$(COMPACT_FINAL) SPEF=$(COMPACT_CLOSED)/6_final.spef \
+	  DERIVATIVE=compact BUILD=$(COMPACT_BUILD)
+
+clock-report-fault-compact:
+	$(MAKE) --no-print-directory clock-report-fault ODB=$(COMPACT_FINAL) DERIVATIVE=compact BUILD=$(COMPACT_BUILD)
+
+banned-count-compact:
+	$(MAKE) --no-print-directory banned-count ODB=$(COMPACT_FINAL)

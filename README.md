@@ -170,6 +170,12 @@ runs the kit-update ECO on an existing closed database, and `make views`
 and `make views VARIANT=eco` write the hand-off views of each into
 `build/views/closed` and `build/views/eco`.
 
+The compact derivative has its own full build and sign-off,
+`make signoff-compact`: its flow, the closure ECO into flow variant
+`compact_closed`, `signoff run signoff/rce_compact.toml` and the project's
+checks on that database. `make views VARIANT=compact` writes its hand-off
+views into `build/views/compact`.
+
 Other targets:
 
 | Target | What it does |
