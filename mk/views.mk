@@ -2,11 +2,21 @@
 
 # make views writes the views of the closed base database (flow variant
 # closed, the closure ECO's result) into build/views/closed,
-# make views VARIANT=eco those of the ECO into build/views/eco.
+# make views VARIANT=eco those of the ECO into build/views/eco, and
+# make views VARIANT=compact those of the compact derivative's closed database
+# (flow variant compact_closed in build/compact) into build/views/compact.
 VARIANT ?= closed
 VIEWS = $(CURDIR)/build/views/$(VARIANT)
 VIEWS_WORK = $(CURDIR)/build/views/work/$(VARIANT)
+ifeq ($(VARIANT),compact)
+VIEWS_RESULTS = $(COMPACT_BUILD)/results/asap7/rce/compact_closed
+VIEWS_FLOW = $(COMPACT_ORFS) WORK_HOME=$(COMPACT_BUILD) FLOW_VARIANT=compact_closed VIEW_BUMPS=$(CURDIR)/$(VIEWS_BUMPS)
+VIEWS_BUMPS = signoff/rce_compact.bumps.toml
+else
 VIEWS_RESULTS = $(BUILD)/results/asap7/rce/$(VARIANT)
+VIEWS_FLOW = $(ORFS) FLOW_VARIANT=$(VARIANT)
+VIEWS_BUMPS = signoff/rce.bumps.toml
+endif
 VIEWS_ODB = $(VIEWS_RESULTS)/6_final.odb
 VIEWS_CORNERS = SS TT FF
 VIEWS_MODES = func shift
@@ -15,14 +25,15 @@ VIEWS_MODES = func shift
 # database; otherwise the views extract and solve the grid themselves.
 VIEWS_SIGNOFF ?= $(CURDIR)/build/signoff/$(if $(filter closed,$(VARIANT)),rce,rce_$(VARIANT))
 
-# The ECO is timed and extracted with the updated kit's copies under build/kit
+# The ECO and the derivative are timed and extracted with the updated kit's
+# copies under build/kit
 VIEWS_KIT = $(if $(KIT_DIR),$(KIT_DIR),$(CURDIR)/build/kit)
-VIEWS_LIB_DIR ?= $(if $(filter eco,$(VARIANT)),$(VIEWS_KIT)/lib)
-VIEWS_RCX_RULES ?= $(if $(filter eco,$(VARIANT)),$(VIEWS_KIT)/rcx_patterns.rules,$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules)
+VIEWS_LIB_DIR ?= $(if $(filter eco compact,$(VARIANT)),$(VIEWS_KIT)/lib)
+VIEWS_RCX_RULES ?= $(if $(filter eco compact,$(VARIANT)),$(VIEWS_KIT)/rcx_patterns.rules,$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules)
 
 # Each OpenROAD run takes at most four threads
 VIEWS_THREADS := $(shell n=$(NUM_CORES); echo $$(( n < 4 ? n : 4 )))
-VIEWS_RUN = $(ORFS) FLOW_VARIANT=$(VARIANT) run NUM_CORES=$(VIEWS_THREADS) \
+VIEWS_RUN = $(VIEWS_FLOW) run NUM_CORES=$(VIEWS_THREADS) \
   VIEW_ODB=$(VIEWS_ODB) VIEW_DIR=$(VIEWS) VIEW_WORK=$(VIEWS_WORK) VIEW_LIB_DIR=$(VIEWS_LIB_DIR)
 
 VIEWS_SPEFS = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/spef/rce_$(corner).spef)
@@ -102,8 +113,8 @@ $(VIEWS)/liberty/rce_%.lib $(VIEWS)/liberty/rce_%_min.lib: $(VIEWS)/sdc/rce_func
 	  VIEW_CORNER=$* VIEW_SPEF=$(VIEWS)/spef/rce_$*.spef
 
 # Static IR drop of each rail: sign-off's report when it names this database,
-# else analyze_power_grid fed at the bump points of signoff/rce.bumps.toml
-$(VIEWS_IR) &: $(VIEWS_ODB) $(VIEWS)/spef/rce_SS.spef scripts/views_ir.tcl signoff/rce.bumps.toml
+# else analyze_power_grid fed at the bump points of the bump model
+$(VIEWS_IR) &: $(VIEWS_ODB) $(VIEWS)/spef/rce_SS.spef scripts/views_ir.tcl $(VIEWS_BUMPS)
 	mkdir -p $(VIEWS)/ir $(VIEWS_WORK)
 	@sha=$$(sha256sum $(VIEWS_ODB) | cut -d' ' -f1); \
 	if [ -f $(VIEWS_SIGNOFF)/report.json ] && grep -q "\"$$sha\"" $(VIEWS_SIGNOFF)/report.json \
@@ -117,7 +128,7 @@ $(VIEWS_IR) &: $(VIEWS_ODB) $(VIEWS)/spef/rce_SS.spef scripts/views_ir.tcl signo
 	  echo "views: sign-off has no drop report of $(VIEWS_ODB); solving the grid"; \
 	  $(VIEWS_RUN) RUN_SCRIPT=$(CURDIR)/scripts/views_ir.tcl RUN_LOG_NAME_STEM=views_ir \
 	    VIEW_SPEF=$(VIEWS)/spef/rce_SS.spef || exit 1; \
-	  echo "analyze_power_grid in scripts/views_ir.tcl at the bump points of signoff/rce.bumps.toml, default activity" \
+	  echo "analyze_power_grid in scripts/views_ir.tcl at the bump points of $(VIEWS_BUMPS), default activity" \
 	    > $(VIEWS_WORK)/ir.source; \
 	fi
 

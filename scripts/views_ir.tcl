@@ -4,7 +4,8 @@
 # report of this database, with VIEW_ODB, VIEW_SPEF, VIEW_DIR and VIEW_WORK
 # set. Cell power comes from OpenSTA's default activity, since no workload
 # runs here, and each macro adds the specification's 3 mW (256x128) or 2 mW
-# (256x64). The sources are the bump feed points of signoff/rce.bumps.toml.
+# (256x64). The sources are the bump feed points of signoff/rce.bumps.toml,
+# or of the bump model that VIEW_BUMPS names.
 source $::env(PROJECT_DIR)/scripts/views_liberty.tcl
 set supply 0.63
 set limit_pct 2.0
@@ -31,7 +32,12 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 # Read the bump feed points of each rail
-set file [open $::env(PROJECT_DIR)/signoff/rce.bumps.toml]
+set bumps $::env(PROJECT_DIR)/signoff/rce.bumps.toml
+if {[info exists ::env(VIEW_BUMPS)]} {
+  set bumps $::env(VIEW_BUMPS)
+}
+puts "views_ir: feed points from $bumps"
+set file [open $bumps]
 set net ""
 set points [dict create VDD {} VSS {}]
 foreach line [split [read $file] "\n"] {
@@ -48,7 +54,7 @@ set failures 0
 foreach net {VDD VSS} {
   set volts [expr {$net eq "VDD" ? $supply : 0.0}]
   if {![llength [dict get $points $net]]} {
-    error "signoff/rce.bumps.toml gives no feed point for $net"
+    error "$bumps gives no feed point for $net"
   }
   set sources $::env(VIEW_WORK)/$net.vsrc
   set file [open $sources w]
