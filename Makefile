@@ -206,7 +206,9 @@ signoff:
 flow-final:
 	$(ORFS) finish
 
-# SIGNOFF_FLAGS passes --release and --record for a release build
+# SIGNOFF_FLAGS adds options to both sign-off runs. The command refuses
+# --record together with --release, so a release records its figures in a
+# run of its own first and then runs with --release alone.
 SIGNOFF_FLAGS ?=
 
 signoff-run:
