@@ -20,25 +20,25 @@ The base's congestion map at global route is `runs/closure-2-congestion.png`
 
 ## Status
 
-**Release 1.0.** Both databases are signed off at the locked limits:
+**Release 1.0 is the signed-off release. Release 1.0.1 is not yet signed
+off.** Release 1.0.1 carries the fixes of the release 1.0 review into the
+ECO stages and the hand-off views, and its databases were rebuilt by one
+`make signoff` from a clean checkout of 35c29a5 at eight threads
+(`runs/release-1.0.1.rst`, 13,310 s). That run ended `16 passed, 2 failed`:
+both sign-off steps stopped with `SIGNOFF ERROR` because the command refuses
+`--record` together with `--release`, which the run had been given. Every
+other step passed, the closure and the kit-update ECO included. Sign-off of
+the 1.0.1 databases with `--record` was started after that run, and its
+verdict is not part of this commit, so the table below still gives release
+1.0's signed-off figures (closure-3 and eco-1, `runs/release-1.0.rst`).
 
-- the closed base (flow variant `closed`, run closure-3):
-  `signoff run signoff/rce.toml` ends `SIGNOFF PASS rce: 29 passed`;
-- the kit-update ECO (flow variant `eco`, run eco-1):
-  `signoff run signoff/rce_eco.toml --record` ends
-  `SIGNOFF PASS rce_eco: 29 passed`, with 0 banned instances and the SRAMs
-  and pins unchanged.
-
-The `--release` runs of both configurations are recorded in
-`runs/release-1.0.rst`. The hand-off views of both databases were built and
-read back by `make views` and `make views-check` (`runs/views-1.rst`), and
-`doc/integration.rst` describes them. `signoff/pending` is empty.
-
-The release is the repository at the commit that carries this README; its
-scripts are those of edb7c6f, and the databases were built from the frozen
-RTL of 9876550 in one build folder: the base flow at 70f772a, the closure
-at 0ce682b and the ECO at a351ae3 (later commits change neither the base
-flow nor the closure's behaviour; see the run records).
+The 1.0.1 databases, from the ECOs' own per-corner timing after routing
+(`runs/release-1.0.1.rst`): closure SS setup +2.4 ps, hold func and shift
++21.3 / +16.5 / +9.0 ps at SS / TT / FF; kit-update ECO SS setup +8.9 ps,
+hold +21.2 / +16.6 / +9.5 ps in both modes; 135 and 56 instances changed;
+0 routing violations; port registers 17.7 ps (slow) and 23.4 ps (fast) from
+the mean on the closed database (`clock-report-final`); 0 banned instances.
+These are not sign-off figures.
 
 | Target | Limit | Base, closed (closure-3) | ECO on the kit update (eco-1) |
 |---|---|---|---|
@@ -86,32 +86,66 @@ Closed:
   ECO check (SRAM places, banned cells) with its failing copies.
 - Hand-off views of both databases and the integration notes.
 
-Open, none of them a sign-off miss:
+Closed in 1.0.1 (commits 624e568 to the head of this README):
 
-- The ECO router stops once with DRT-1231 on an untouched scan-enable pin
-  and routes after the script removes that net's wires (5 minutes lost
-  each time); the cause is not known.
-- On the closed database the resizer cannot build trees from global routes
-  (RSZ-0074), so the kit-update ECO estimates changed nets from placement;
-  the cause is not known.
-- The ECOs time the functional mode only: shift-mode hold from `scan_in[14]`
-  is +0.9 ps at FF on the base and +0.6 ps on the ECO, and setup at SS has
-  0.9 ps of margin on the base.
-- The port registers stand up to 30.5 ps (base) and 31.1 ps (ECO) from the
-  mean, within sign-off's 50 ps but over the specification's 30 ps.
-- `make signoff` was not run end to end as one command: its steps ran one
-  by one in one build folder (see the run records).
+- Both ECOs time the functional and the shift mode at every corner, each
+  corner in a session of its own, before the ECO, after every repair round
+  and after routing; they repair shift-only hold with functional setup
+  guarded and stop with the worst path printed when a mode is negative.
+- The port-register step resizes the tree above late registers (30.8 to
+  24.4 ps on its own measure in the closure), and the clock report fails
+  on a register over 30 ps, seen to fail on a late fault copy.
+- The LEF abstract obstructs M1 to M9 over the whole outline outside the
+  pins, and its check compares the obstructions with the outline, seen to
+  fail on release 1.0's abstract (built on release 1.0's databases).
+- The causes of RSZ-0074 and DRT-1231 (`runs/eco-stops-1.rst`).
+
+Open:
+
+- Release 1.0.1 is not signed off: `make signoff` did not pass end to end
+  (see above), and `signoff run --release` of either configuration has not
+  been run on the 1.0.1 databases. `runs/signoff.csv` still holds
+  closure-2's `rce` rows and eco-1's `rce_eco` rows.
+- `make views` and `make views VARIANT=eco` were not rebuilt on the 1.0.1
+  databases, so `doc/integration.rst` describes release 1.0's views apart
+  from the abstract.
+- RSZ-0074: the closure routes its new cells globally before the detailed
+  router gives them access points, so 28 nets of the closed database keep
+  guides that miss a pin by one GCell, and a fresh global route gives the
+  routed nets no route at all. The kit-update ECO therefore estimates its
+  changed nets from placement. No repair that keeps the routed wires was
+  found.
+- DRT-1231: the first route attempt of each ECO stops on an untouched
+  scan-enable pin whose wire the base route left split exactly on a router
+  worker's edge; the ECO removes that wire and routes again (about 5
+  minutes). This is the router's behaviour; a removal before the first
+  attempt was tried on a cut-down database only.
 - Power and IR rest on a bench activity without glitches and on the SRAMs'
   stated power only; SRAM timing is typical only, so figures through an
   SRAM are estimates.
 
-**Compact derivative.** A derivative on a die of at most 34,000 um2 is
-under way as flow variant `compact` (`flow/config_compact.mk`), on the
-updated kit from synthesis on. Its floorplan was chosen from three trials
-through global route (`runs/compact-trial-1.rst` to `compact-trial-3.rst`):
-1.3 : 1 at 64%, die 206.982 x 160.110 um (33,140 um2), with no overflow at
-global route and no setup failure at SS after the clock tree. It has not been
-routed or signed off.
+**Compact derivative (release 1.1, under way).** Flow variant `compact`
+(`flow/config_compact.mk`) on the updated kit from synthesis on, with its
+own sign-off configuration `signoff/rce_compact.toml`, bump model, closure
+ECO into `compact_closed`, `make signoff-compact` and `make views
+VARIANT=compact`. None of these has run on a derivative database yet. Its
+floorplan was chosen from three trials through global route
+(`runs/compact-trial-1.rst` to `compact-trial-3.rst`) and reviewed (entries
+D1 to D6 of the design review). The first full run stopped before detailed
+routing (`runs/compact-1.rst`).
+
+| Target | Limit | Compact, measured | Run |
+|---|---|---|---|
+| Die area | at most 34,000 um2 | 33,140 um2 (206.982 x 160.110 um) | compact-1 |
+| Outline | rectangle, 1.2 : 1 to 1.6 : 1 | 1.30 : 1 | compact-1 |
+| Starting utilization | 63% to 65% | 64% | compact-1 |
+| Banned cells | 0 | 0 of 47,898 in the synthesized netlist | compact-trial-1 |
+| Global route | no overflow | 0 on every layer, 25.23% used | compact-1 |
+| Setup at SS, 1.0 GHz | no violation | +0.84 ps at global route (estimates) | compact-1 |
+| SLVT share | at most 32% | 8.9% to 9.4% (placed trials) | compact-trial-1 to 3 |
+| Hold, routing, DRC, LVS, IR drop, port budgets, sign-off | as the base | not measured | none |
+
+Each derivative figure comes from the run named in its row.
 
 ## RTL freeze
 
