@@ -197,3 +197,26 @@ without taps and macros.
      - 52,930
      - 7,562
      - :doc:`compact-trial-3`
+   * - release-1.0.1
+     - 9876550
+     - ``make signoff`` from a clean checkout of 35c29a5: GDS, closure ECO, kit-update ECO and checks; both sign-off steps stopped (``--record`` with ``--release``)
+     - +2.4 closed, +8.9 ECO (ECO's own per-corner timing, extracted)
+     - not recorded
+     - met in both modes: closed +9.0, ECO +9.5 at FF (ECO's own timing)
+     - 0 on every layer (base)
+     - 0 router violations in each ECO route
+     - 51,896
+     - 7,481
+     - :doc:`release-1.0.1`
+   * - compact-1
+     - 9876550
+     - global route of the derivative (detailed route stopped for memory)
+     - +0.84 (global-route estimates)
+     - 0.0
+     - not timed
+     - 0 on every layer
+     - not routed
+     - not counted
+     - not counted
+     - :doc:`compact-1`
+
