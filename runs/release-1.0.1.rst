@@ -36,10 +36,23 @@ Sign-off of the released databases
 ----------------------------------
 
 ``signoff run signoff/rce.toml --record`` and
-``signoff run signoff/rce_eco.toml --record`` were started on the same
-databases after the release run, with seven cores each, to write
-``runs/signoff.csv``; the ``--release`` runs follow them. Their results are
-given in the README, whose status names what of this had finished.
+``signoff run signoff/rce_eco.toml --record`` ran on the same databases
+after the release run, side by side with seven cores each, and wrote
+``runs/signoff.csv``::
+
+   SIGNOFF PASS rce: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS rce_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+From their reports::
+
+   rce      setup/func/SS 0.00238 ns   hold/shift/FF 0.008982 ns
+   rce      port_skew/func/FF/clk 0.024393 ns (at most 0.05)
+   rce      drop/VDD 0.95286 %         drop/VSS 0.63016 %
+   rce_eco  setup/func/SS 0.008905 ns  hold/shift/FF 0.009524 ns
+   rce_eco  port_skew/func/FF/clk 0.025141 ns (at most 0.05)
+   rce_eco  drop/VDD 0.9627 %          drop/VSS 0.63032 %
+
+The ``--release`` runs of both configurations were started after them.
 
 Both modes after each repair round
 ----------------------------------
@@ -127,8 +140,10 @@ ECO, on the step's own measure. Three ways were tried on the released base:
   changes. This is the step that the flow keeps. Resizing keeps the nets'
   extraction valid.
 
-On the routed closed database the clock report gives 17.7 ps at the slow
-corner and 23.4 ps at the fast one (``clock-report-final``), and the report
+Sign-off reads 17.7, 22.1 and 24.4 ps at SS, TT and FF on the closed
+database and 18.8, 23.1 and 25.1 ps on the ECO's, against release 1.0's
+30.5 and 31.1 ps. The clock report gives 17.7 ps at the slow corner and
+23.4 ps at the fast one on the closed database (``clock-report-final``), and the report
 now fails on any register over 30 ps. Its fault copy with a tile-port
 register behind three buffers failed at 120.2 and 85.1 ps.
 
@@ -149,5 +164,4 @@ Not done
 - ``make views`` and ``make views VARIANT=eco`` were not rebuilt on the
   1.0.1 databases, so ``doc/integration.rst`` still describes the views of
   release 1.0, apart from the abstract.
-- The port-register figures after routing are the clock report's; the
-  sign-off figures come from the sign-off runs above.
+- The ``--release`` runs had not finished when this record was written.
