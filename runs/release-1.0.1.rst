@@ -52,7 +52,13 @@ From their reports::
    rce_eco  port_skew/func/FF/clk 0.025141 ns (at most 0.05)
    rce_eco  drop/VDD 0.9627 %          drop/VSS 0.63032 %
 
-The ``--release`` runs of both configurations were started after them.
+Then, with seven cores each, on the same databases::
+
+   signoff run signoff/rce.toml -j 7 --release --out build/signoff/rce_release
+   SIGNOFF PASS rce: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+   signoff run signoff/rce_eco.toml -j 7 --release --out build/signoff/rce_eco_release
+   SIGNOFF PASS rce_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 Both modes after each repair round
 ----------------------------------
@@ -164,4 +170,3 @@ Not done
 - ``make views`` and ``make views VARIANT=eco`` were not rebuilt on the
   1.0.1 databases, so ``doc/integration.rst`` still describes the views of
   release 1.0, apart from the abstract.
-- The ``--release`` runs had not finished when this record was written.

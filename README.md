@@ -33,9 +33,10 @@ clean checkout of 35c29a5 at eight threads (`runs/release-1.0.1.rst`,
 Those two runs wrote `runs/signoff.csv`. The `make signoff` run itself
 ended `16 passed, 2 failed`: both of its sign-off steps stopped with
 `SIGNOFF ERROR` because the run had been given `--record` together with
-`--release`, which the command refuses. The `--release` runs of both
-configurations were started on the same databases after the record runs;
-their verdict is not part of this commit.
+`--release`, which the command refuses. With `runs/signoff.csv` so written, `signoff run
+signoff/rce.toml --release` ended `SIGNOFF PASS rce: 29 passed` and
+`signoff run signoff/rce_eco.toml --release` ended
+`SIGNOFF PASS rce_eco: 30 passed`.
 
 | Target | Limit | Base, closed (1.0.1) | ECO on the kit update (1.0.1) |
 |---|---|---|---|
@@ -119,8 +120,7 @@ Closed in 1.0.1 (commits 624e568 to the head of this README):
 Open:
 
 - `make signoff` did not pass end to end as one command (its two sign-off
-  steps, see above), and the `--release` runs of 1.0.1 had not finished
-  when this README was written.
+  steps, see above); the sign-offs passed in runs of their own.
 - `make views` and `make views VARIANT=eco` were not rebuilt on the 1.0.1
   databases, so `doc/integration.rst` describes release 1.0's views apart
   from the abstract.
