@@ -59,8 +59,10 @@ if {[info exists ::env(WEST_CHANNEL_WIDTH)]} {
   set channels [expr {$::env(WEST_CHANNEL_WIDTH) + 4 * $::env(CHANNEL_WIDTH)}]
 }
 set row_width [expr {($trig_in_row ? 2 : 1) * $buffer_width + 8 * $bank_width + $channels}]
-if {$width < $row_width + 10.0} {
-  error "core width [format %.2f $width] um leaves no room beside the macro row of [format %.2f $row_width] um"
+# The macro placement shares all the width beyond the macros among the pin
+# channels, so the row fits when each channel gets at least its floor
+if {$width < $row_width} {
+  error "core width [format %.2f $width] um is narrower than the macro row of [format %.2f $row_width] um with its pin channels at their floor"
 }
 if {$height < $column_height + 20.0} {
   error "core height [format %.2f $height] um leaves no logic band under the west macro column"
