@@ -12,7 +12,7 @@ interface specification, and the algorithm, clocks and floorplan in the
 Satinwood-RCE specification.
 
 The block comes in two databases, both signed off at the specification's
-limits (release 1.0): the closed base, built on the installed kit, and the
+limits (release 1.0.1): the closed base, built on the installed kit, and the
 kit-update ECO, built from it for the late release of the kit. Use the ECO's
 views for the SoC. The base's views are handed over too, for comparison and
 for a top that is still timed on the installed kit. Both have the same
@@ -225,7 +225,7 @@ Clocks
    * - ``clk``
      - 1.0 ns
      - 10 ns
-     - 324 ps / 188 ps
+     - 323 ps / 188 ps
    * - ``ring_clk``
      - 10 ns, asynchronous to ``clk``
      - 10 ns
@@ -291,10 +291,12 @@ clock's arrival at the block's port registers, not from the clock pin.
      - 10 fF
 
 The minimum delays are 0. Each input is driven by a ``BUFx2_ASAP7_75t_R``
-in the block's timing. The registers on port paths arrive within 29.8 ps of
-their mean at SS and 30.5 ps at FF (sign-off of the closed database), and the SDC counts each budget
+in the block's timing. The registers on port paths arrive within 17.7 ps of
+their mean at SS, 22.1 ps at TT and 24.4 ps at FF (sign-off of the closed
+database of release 1.0.1; 18.8, 23.1 and 25.1 ps on the ECO's), and the SDC counts each budget
 from the arrival at one register chosen near the mean. The standalone SDC
-among the views holds those arrivals as numbers, one file for each corner:
+among the views holds those arrivals as numbers, one file for each corner;
+those of the closed database are:
 
 .. list-table::
    :header-rows: 1
@@ -303,17 +305,17 @@ among the views holds those arrivals as numbers, one file for each corner:
      - ``clk``, early / late
      - ``ring_clk``, early / late
    * - SS
-     - 299.4 / 347.8 ps
+     - 298.9 / 347.3 ps
      - 120.5 / 141.0 ps
    * - TT
-     - 222.8 / 257.9 ps
-     - 86.6 / 100.5 ps
+     - 223.7 / 256.3 ps
+     - 86.6 / 100.6 ps
    * - FF
-     - 181.0 / 206.6 ps
-     - 67.6 / 78.4 ps
+     - 179.9 / 207.2 ps
+     - 67.7 / 78.3 ps
 
 An input's maximum delay in that SDC is its budget plus the late arrival
-(747.8 ps for ``pose_data`` at SS), and an output's is its budget minus it.
+(747.3 ps for ``pose_data`` at SS), and an output's is its budget minus it.
 Every valid and ready is registered on both sides, and no combinational path
 runs from an input port to an output port, so you can abut the block to the
 localization core without retiming.
@@ -345,7 +347,7 @@ measured:
      - Share of the 2% budget (ECO)
    * - ``VDD``
      - 6.00 mV, 0.95% of 0.63 V
-     - 6.06 mV, 0.96%
+     - 6.07 mV, 0.96%
      - 48%
    * - ``VSS``
      - 3.97 mV, 0.63%
@@ -449,26 +451,28 @@ which sizes and buffers only and keeps the floorplan, the SRAM placement and
 the pins, so the outline, pin table and supply straps above stay as they
 are. The closed database held no banned instance, because synthesis maps no
 adder cell and the flow never used the cells below x1. At the new
-capacitance it missed setup at SS by 18.5 ps on 7 endpoints of the marchers'
-step. The ECO changed 58 instances:
+capacitance it missed setup at SS by 16.9 ps (total -55.2 ps), on the
+marchers' step among others. The ECO of release 1.0.1 changed 56 instances:
 
 .. list-table::
    :header-rows: 1
 
    * - Change
      - Count
-   * - cells added (3 slew, 4 setup and 6 hold buffers)
-     - 13
+   * - cells added (5 slew, 4 setup and 3 hold buffers)
+     - 12
    * - cells removed
      - 0
-   * - cells resized (4 to a larger drive, 41 to a faster Vt)
-     - 45
+   * - cells resized (43 by the setup repair, 1 clock buffer to a faster
+       Vt by the port-register step)
+     - 44
    * - cells moved
      - 0
-   * - nets rerouted
-     - 606
+   * - nets routed again (wires removed from 670 of the 682 touched nets,
+       and from one untouched net whose pin had lost its access)
+     - 671
 
-After it, setup at SS is +9.4 ps and the worst hold +0.6 ps (shift mode,
+After it, setup at SS is +8.9 ps and the worst hold +9.5 ps (both modes,
 FF), with the updated Liberty and the raised capacitance. Ports, pins, pin
 order, outline and logic are unchanged, which sign-off checks against the
 closed database. The ECO's views in ``build/views/eco`` are timed and
@@ -518,7 +522,7 @@ copies of the abstract: one with a pin removed, one whose obstructions stop
      - pin positions and scan chain order
 
 The parasitics and the drop reports are sign-off's when its report names
-the same database, as for both databases of release 1.0. Otherwise the views extract the database
+the same database, as for both databases of release 1.0.1. Otherwise the views extract the database
 with the kit's rules and solve the grid at the bump points of
 ``signoff/rce.bumps.toml`` with OpenSTA's default activity, and the
 ``README`` says so.
@@ -528,13 +532,12 @@ Open items
 
 Nothing is open at sign-off. These points are known:
 
-* The port registers stand up to 30.5 ps (base) and 31.1 ps (ECO) from
-  their clock's mean, within the 50 ps that sign-off allows but over the
-  specification's 30 ps. The late ones are the tile-port registers
-  ``arrival_word``, so a tile-port input has that much less of its budget.
-* Shift-mode hold from ``scan_in[14]`` to its first flop is +0.6 ps at FF on
-  the ECO. Drive the scan inputs with no less delay than the SDC assumes.
-* Setup at SS has 0.9 ps of margin on the base and 9.4 ps on the ECO.
+* Setup at SS has 2.4 ps of margin on the base and 8.9 ps on the ECO.
+* The port registers stand up to 24.4 ps (base) and 25.1 ps (ECO) from
+  their clock's mean at FF, within the specification's 30 ps. The latest are
+  tile-port registers ``arrival_word``, so a tile-port input has that much
+  less of its budget.
+* The worst hold is +9.0 ps (base) and +9.5 ps (ECO) at FF in both modes.
 * The timing models carry no derate, and the hold of the outputs depends on
   reading the ``_min`` companion.
 * The SRAM timing and power are the fakeram models' typical figures, so any

@@ -208,6 +208,17 @@ without taps and macros.
      - 51,896
      - 7,481
      - :doc:`release-1.0.1`
+   * - views-2
+     - 9876550
+     - hand-off views of both 1.0.1 databases and their read-back
+     - +2.4 closed, +8.9 ECO (sign-off's)
+     - 0.0
+     - met in both modes: closed +9.0, ECO +9.5 at FF
+     - not applicable
+     - not applicable
+     - 51,896
+     - 7,481
+     - :doc:`views-2`
    * - compact-1
      - 9876550
      - global route of the derivative (detailed route stopped for memory)
