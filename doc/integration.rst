@@ -479,6 +479,199 @@ closed database. The ECO's views in ``build/views/eco`` are timed and
 extracted with the updated kit, so read them with the updated Liberty of
 your own cells.
 
+Compact derivative
+------------------
+
+The compact derivative is a second product from the same RTL, ports, clocks,
+modes and port budgets, on a smaller die and built on the updated kit from
+synthesis on. It is not signed off yet: its build has reached global route
+(runs compact-1 and compact-2), so the outline, pins, supply straps and bump
+feed points below are those of its floorplan, and its timing, drop and views
+are still to come. Everything in the sections above that is not given here
+applies to it unchanged.
+
+The die is 206.982 x 160.110 um (33,140 um\ :sup:`2`, 12.3% under the
+base's 37,798), with its origin at 0 0, and the core 202.662 x 155.790 um
+inside a 2.16 um margin. The macro row along the north edge keeps the base's
+order: the range-buffer column on the west with the trig table under it, a
+6.00 um west pin channel, and the eight banks as facing pairs around four pin
+channels of 11.54 um. The signal pins keep their edges and layers: pose,
+score, ``clk`` and ``rst_n`` on the west edge on M4, the range and tile load
+ports on the north edge on M5, and the ring, test and ``ring_clk`` pins on
+the south edge on M5; the east edge has none. The west pins share 21.4 um of
+edge below the macro column, three M4 tracks apart. The table is generated
+from the derivative's globally routed database by ``scripts/pin_table.tcl``;
+``make views VARIANT=compact`` writes each pin's position into its
+``rce_pins.tsv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Bits
+     - Edge
+     - Layer
+     - Position (um)
+   * - ``score_data[47:0]``
+     - out
+     - 48
+     - west
+     - M4
+     - y = 5.964 to 10.668, bits interleaved
+   * - ``score_valid``
+     - out
+     - 1
+     - west
+     - M4
+     - y = 8.364
+   * - ``score_ready``
+     - in
+     - 1
+     - west
+     - M4
+     - y = 8.652
+   * - ``clk``
+     - in
+     - 1
+     - west
+     - M4
+     - y = 12.684
+   * - ``rst_n``
+     - in
+     - 1
+     - west
+     - M4
+     - y = 12.780
+   * - ``pose_data[63:0]``
+     - in
+     - 64
+     - west
+     - M4
+     - y = 17.292 to 23.532, bits interleaved
+   * - ``pose_valid``
+     - in
+     - 1
+     - west
+     - M4
+     - y = 20.460
+   * - ``pose_ready``
+     - out
+     - 1
+     - west
+     - M4
+     - y = 22.764
+   * - ``range_data[63:0]``
+     - in
+     - 64
+     - north
+     - M5
+     - x = 2.412 to 18.828, bits interleaved
+   * - ``range_valid``
+     - in
+     - 1
+     - north
+     - M5
+     - x = 17.388
+   * - ``range_ready``
+     - out
+     - 1
+     - north
+     - M5
+     - x = 17.772
+   * - ``tile_data[139:0]``
+     - in
+     - 140
+     - north
+     - M5
+     - x = 25.260 to 202.572, bit 0 lowest
+   * - ``tile_valid``
+     - in
+     - 1
+     - north
+     - M5
+     - x = 81.516
+   * - ``tile_ready``
+     - out
+     - 1
+     - north
+     - M5
+     - x = 81.612
+   * - ``scan_in[15:0]``
+     - in
+     - 16
+     - south
+     - M5
+     - x = 2.220 to 191.436, bits interleaved
+   * - ``scan_en``
+     - in
+     - 1
+     - south
+     - M5
+     - x = 2.892
+   * - ``scan_out[15:0]``
+     - out
+     - 16
+     - south
+     - M5
+     - x = 15.660 to 191.340, bits interleaved
+   * - ``ring_in_data[15:0]``
+     - in
+     - 16
+     - south
+     - M5
+     - x = 52.908 to 56.076, bits interleaved
+   * - ``ring_out_data[15:0]``
+     - out
+     - 16
+     - south
+     - M5
+     - x = 53.004 to 56.364, bits interleaved
+   * - ``ring_out_valid``
+     - out
+     - 1
+     - south
+     - M5
+     - x = 53.580
+   * - ``ring_in_valid``
+     - in
+     - 1
+     - south
+     - M5
+     - x = 55.116
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - south
+     - M5
+     - x = 55.596
+   * - ``ring_clk``
+     - in
+     - 1
+     - south
+     - M5
+     - x = 56.460
+   * - ``test_mode``
+     - in
+     - 1
+     - south
+     - M5
+     - x = 66.924
+
+The supply pins are ``VDD`` and ``VSS``, vertical straps on M9 from
+y = 2.151 to 157.959 um: 37 ``VDD`` straps from x = 6.76 um and 38 ``VSS``
+straps from x = 4.06 um, each 1.6 um wide and 5.4 um apart within its rail,
+the rails interleaved as on the base. With bumps of 16 um, 50 um apart on
+each rail, the feed points are in ``signoff/rce_compact.bumps.toml``
+(180 on ``VDD``, 180 on ``VSS``), written from the derivative's floorplan by
+``make compact-bumps`` and checked against it by ``make compact-bumps-check``.
+The drop limit is the base's, 2% of the supply on each rail at SS with the
+SRAMs at 3 and 2 mW; the derivative's drop has not been measured yet.
+
+Its hand-off files will be those of the table below, written by ``make views
+VARIANT=compact`` into ``build/views/compact/`` and timed and extracted with
+the updated kit's views; they have not been built yet.
+
 Hand-off files
 --------------
 
