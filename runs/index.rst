@@ -230,4 +230,14 @@ without taps and macros.
      - not counted
      - not counted
      - :doc:`compact-1`
-
+   * - compact-2
+     - 9876550
+     - ``make signoff-compact`` from a clean checkout: stopped at the outline check (b82ea3c), then at c326d99 through global route; detailed route stopped in its second iteration to keep memory for the release build
+     - +12.1 (placement estimates on the globally routed database)
+     - 0.0
+     - not timed
+     - 0 on every layer, usage 25.23%
+     - 7,544 router violations at 80% of the second iteration when stopped
+     - 52,930
+     - not counted
+     - :doc:`compact-2`
