@@ -208,6 +208,17 @@ without taps and macros.
      - 51,896
      - 7,481
      - :doc:`release-1.0.1`
+   * - release-1.0.1b
+     - 9876550
+     - ``make signoff NUM_CORES=8`` from a clean checkout of b82ea3c: GDS, closure ECO, kit-update ECO, both sign-offs and the checks, ``18 passed, 0 failed`` in 16,881 s; then ``--release`` on its databases
+     - +2.4 closed, +8.9 ECO (sign-off)
+     - 0.0
+     - met in both modes: closed +9.0, ECO +9.5 at FF (sign-off)
+     - 0 on every layer (base)
+     - clean (sign-off)
+     - 51,896
+     - 7,481
+     - :doc:`release-1.0.1`
    * - views-2
      - 9876550
      - hand-off views of both 1.0.1 databases and their read-back

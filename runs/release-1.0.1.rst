@@ -1,7 +1,68 @@
 Release 1.0.1
 =============
 
-The release run of 1.0.1 was one ``make signoff`` from a fresh clone of
+Release build
+-------------
+
+The release build of 1.0.1 was one ``make signoff`` from a fresh clone of
+b82ea3c into an empty build folder, with no other checkout beside it, at
+eight threads::
+
+   make signoff NUM_CORES=8
+
+It started at 15:32:55 UTC and ended at 20:14:16 UTC (16,881 s, 4 h 41 min),
+with these closing lines::
+
+   SIGNOFF PASS rce: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   signoff: signoff-run passed
+   ...
+   SIGNOFF PASS rce_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   signoff: signoff-run-eco passed
+   signoff: scan-shift-eco passed
+   18 passed, 0 failed
+
+Every step passed: the flow to GDS, the closure ECO, the bump check, the
+sign-off of the closed database, the scan shift and its broken chain, the
+four-state simulation and its broken copy, the placement figures, the clock
+report and its fault copy, the kit update's fault copies, the banned count,
+the kit-update ECO, its SRAM and banned-cell check with its fault copies,
+the sign-off of the ECO's database and the scan shift of the ECO's netlist.
+Both sign-offs compared their figures with ``runs/signoff.csv`` (the
+``record`` check is no longer among the checks that do not apply).
+
+For the first 2 h 30 min it shared the machine with the derivative's build
+at four threads (compact-2), which was stopped before the closure's router
+needed its memory, and with the views of the first release build and CI,
+at three and eight threads, for 45 and 19 minutes. Each ECO's first route
+attempt stopped on DRT-1231 and routed again after removing the wires of
+the nets without pin access (2 nets in the closure, 1 in the kit-update
+ECO), as in the first build.
+
+The build reproduced the first release build of 1.0.1 (below) exactly: the
+SHA-256 of each released database is the same in both (first 16 digits)::
+
+   469e20b11eb4c7a5  closed/6_final.odb
+   bd633b3e92d64991  eco/6_final.odb
+
+and the routed base keeps release 1.0's hash (``5_2_route`` 47b7e025dacc in
+the flow's log). The GDS files differ only by the dates that the writer
+stamps into them. The closure changed 135 instances (106 added, 29 resized)
+and the kit-update ECO 56 (12 added, 44 resized), as in the first build, and
+every sign-off figure below is the same in both.
+
+Then, on this build's databases, at four threads each and beside the
+derivative's router::
+
+   signoff run signoff/rce.toml -j 4 --release --out build/signoff/rce_release
+   SIGNOFF PASS rce: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+   signoff run signoff/rce_eco.toml -j 4 --release --out build/signoff/rce_eco_release
+   SIGNOFF PASS rce_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+First release build
+-------------------
+
+The first release build was one ``make signoff`` from a fresh clone of
 35c29a5 into an empty build folder, at eight threads::
 
    make signoff NUM_CORES=8 SIGNOFF_FLAGS="--release --record"
@@ -17,27 +78,18 @@ Both failed steps stopped before any check with::
 
    SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
 
-The command refuses ``--record`` with ``--release``. That is a fault of the
-command line that was chosen, not of the databases, but it means that the
-release run did not pass end to end, and its closing line is the one above.
-The other 16 steps passed: the flow, the closure ECO, the bump check, the
-scan shift and its broken chain on the closed database, the four-state
-simulation and its broken copy, the placement figures, the clock report and
-its fault copy, the kit update's fault copies, the banned count, the
-kit-update ECO, its SRAM and banned-cell check with its fault copies, and
-the scan shift of the ECO's netlist. The ``Makefile`` now says that a
-release records its figures in a run of its own first.
+The command refuses ``--record`` with ``--release``. That was a fault of the
+command line that was chosen, not of the databases, and the other 16 steps
+passed. The ``Makefile`` now says that a release records its figures in a
+run of its own first. The base flow reproduced release 1.0 exactly at eight
+threads, after 99.6 minutes of detailed routing.
 
-The base flow reproduced release 1.0 exactly at eight threads: the routed
-base database has the same hash as release 1.0's (``5_2_route``
-47b7e025dacc), after 99.6 minutes of detailed routing.
-
-Sign-off of the released databases
-----------------------------------
+Sign-off of the first release build's databases
+-----------------------------------------------
 
 ``signoff run signoff/rce.toml --record`` and
-``signoff run signoff/rce_eco.toml --record`` ran on the same databases
-after the release run, side by side with seven cores each, and wrote
+``signoff run signoff/rce_eco.toml --record`` ran on the first build's
+databases after that build, side by side with seven cores each, and wrote
 ``runs/signoff.csv``::
 
    SIGNOFF PASS rce: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
@@ -160,13 +212,14 @@ The LEF abstract obstructs M1 to M9 over the whole outline outside the
 pins, and its check compares the obstructions with the outline. The check
 failed on release 1.0's abstract, which stopped 2.062 um short of the east
 edge and covered the pins, and passed on the new abstract of both databases
-of release 1.0. The views of the 1.0.1 databases were not rebuilt in this
-run. The causes of RSZ-0074 and DRT-1231 are in eco-stops-1.
+of release 1.0. The views of the 1.0.1 databases were then built and read
+back (views-2, on the first build's databases, which are the release
+build's byte for byte). The causes of RSZ-0074 and DRT-1231 are in
+eco-stops-1.
 
 Not done
 --------
 
-- ``make signoff`` did not pass end to end (the two sign-off steps above).
-- ``make views`` and ``make views VARIANT=eco`` were not rebuilt on the
-  1.0.1 databases, so ``doc/integration.rst`` still describes the views of
-  release 1.0, apart from the abstract.
+- RSZ-0074 and DRT-1231 are understood (eco-stops-1) but not removed: the
+  kit-update ECO still estimates its changed nets from placement, and each
+  ECO still needs a second route attempt.

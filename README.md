@@ -20,22 +20,19 @@ The base's congestion map at global route is `runs/closure-2-congestion.png`
 
 ## Status
 
-**Release 1.0.1.** Its databases were rebuilt by one `make signoff` from a
-clean checkout of 35c29a5 at eight threads (`runs/release-1.0.1.rst`,
-13,310 s), and both are signed off at the locked limits:
+**Release 1.0.1.** Its databases were built by one `make signoff
+NUM_CORES=8` from a clean checkout of b82ea3c into an empty build folder
+(`runs/release-1.0.1.rst`), which ended `18 passed, 0 failed` after 16,881 s
+(4 h 41 min). Its two sign-off steps closed with:
 
-- the closed base (flow variant `closed`): `signoff run signoff/rce.toml
-  --record` ends `SIGNOFF PASS rce: 28 passed`;
-- the kit-update ECO (flow variant `eco`): `signoff run
-  signoff/rce_eco.toml --record` ends `SIGNOFF PASS rce_eco: 29 passed`,
-  with 0 banned instances.
+    SIGNOFF PASS rce: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS rce_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-Those two runs wrote `runs/signoff.csv`. The `make signoff` run itself
-ended `16 passed, 2 failed`: both of its sign-off steps stopped with
-`SIGNOFF ERROR` because the run had been given `--record` together with
-`--release`, which the command refuses. With `runs/signoff.csv` so written, `signoff run
-signoff/rce.toml --release` ended `SIGNOFF PASS rce: 29 passed` and
-`signoff run signoff/rce_eco.toml --release` ended
+Both sign-offs compared their figures with `runs/signoff.csv`, which the
+`--record` runs on the first 1.0.1 build wrote; that build's databases are
+this build's byte for byte (same SHA-256). On this build's databases,
+`signoff run signoff/rce.toml --release` ended `SIGNOFF PASS rce: 29
+passed` and `signoff run signoff/rce_eco.toml --release` ended
 `SIGNOFF PASS rce_eco: 30 passed`.
 
 | Target | Limit | Base, closed (1.0.1) | ECO on the kit update (1.0.1) |
@@ -47,9 +44,9 @@ signoff/rce.toml --release` ended `SIGNOFF PASS rce: 29 passed` and
 | Power | reported | 72.98 mW | 73.07 mW |
 | Instances changed by the ECO | reported | 135 (closure: 106 added, 29 resized) | 56 (12 added, 44 resized) |
 
-The 1.0.1 figures come from the sign-off reports of those record runs
-(`build/signoff/rce/report.json` and `build/signoff/rce_eco/report.json` of
-the release build) and the ECO logs. The table below is release 1.0's, kept
+The 1.0.1 figures come from the sign-off reports of the release build
+(`build/signoff/rce/report.json` and `build/signoff/rce_eco/report.json`),
+which equal those of the record runs, and from the ECO logs. The table below is release 1.0's, kept
 for its other rows (cells, utilization, SLVT share, slews, coverage,
 mutants, throughput), which the 1.0.1 ECOs do not move by more than the
 cells they add.
@@ -116,14 +113,12 @@ Closed in 1.0.1 (commits 624e568 to the head of this README):
   pins, and its check compares the obstructions with the outline, seen to
   fail on release 1.0's abstract (built on release 1.0's databases).
 - The causes of RSZ-0074 and DRT-1231 (`runs/eco-stops-1.rst`).
+- `make signoff` from a clean checkout passed end to end (above), and the
+  views of both 1.0.1 databases were rebuilt and read back with the new LEF
+  check (`runs/views-2.rst`); `doc/integration.rst` gives their figures.
 
 Open:
 
-- `make signoff` did not pass end to end as one command (its two sign-off
-  steps, see above); the sign-offs passed in runs of their own.
-- `make views` and `make views VARIANT=eco` were not rebuilt on the 1.0.1
-  databases, so `doc/integration.rst` describes release 1.0's views apart
-  from the abstract.
 - RSZ-0074: the closure routes its new cells globally before the detailed
   router gives them access points, so 28 nets of the closed database keep
   guides that miss a pin by one GCell, and a fresh global route gives the
@@ -139,15 +134,21 @@ Open:
   stated power only; SRAM timing is typical only, so figures through an
   SRAM are estimates.
 
-**Compact derivative (release 1.1, under way).** Flow variant `compact`
-(`flow/config_compact.mk`) on the updated kit from synthesis on, with its
-own sign-off configuration `signoff/rce_compact.toml`, bump model, closure
-ECO into `compact_closed`, `make signoff-compact` and `make views
-VARIANT=compact`. None of these has run on a derivative database yet. Its
-floorplan was chosen from three trials through global route
-(`runs/compact-trial-1.rst` to `compact-trial-3.rst`) and reviewed (entries
-D1 to D6 of the design review). The first full run stopped before detailed
-routing (`runs/compact-1.rst`).
+**Compact derivative (release 1.1, under way, not signed off).** Flow
+variant `compact` (`flow/config_compact.mk`) on the updated kit from
+synthesis on, with its own sign-off configuration
+`signoff/rce_compact.toml`, bump model, closure ECO into `compact_closed`,
+`make signoff-compact` and `make views VARIANT=compact`. Its floorplan was
+chosen from three trials through global route (`runs/compact-trial-1.rst`
+to `compact-trial-3.rst`) and reviewed (entries D1 to D6 of the design
+review). `make signoff-compact` from a clean checkout (`runs/compact-2.rst`)
+first stopped at the outline check, whose old 10 um margin rejected the
+chosen core (fixed in c326d99); run again, it reached global route as
+compact-1 did and was stopped in its second detailed-route iteration,
+because its router's 22 GB at four threads would have held up the release
+build's ECO routers. No derivative database has been routed, closed,
+extracted or signed off, so the closure ECO, `make signoff-compact`,
+`make views VARIANT=compact` and the derivative's drop are still open.
 
 | Target | Limit | Compact, measured | Run |
 |---|---|---|---|
@@ -155,8 +156,9 @@ routing (`runs/compact-1.rst`).
 | Outline | rectangle, 1.2 : 1 to 1.6 : 1 | 1.30 : 1 | compact-1 |
 | Starting utilization | 63% to 65% | 64% | compact-1 |
 | Banned cells | 0 | 0 of 47,898 in the synthesized netlist | compact-trial-1 |
-| Global route | no overflow | 0 on every layer, 25.23% used | compact-1 |
-| Setup at SS, 1.0 GHz | no violation | +0.84 ps at global route (estimates) | compact-1 |
+| Global route | no overflow | 0 on every layer, 25.23% used | compact-1, compact-2 |
+| Setup at SS, 1.0 GHz | no violation | +12.1 ps on the globally routed database (placement estimates, clocks propagated) | compact-2 |
+| Pin channels | wide enough for the return path | busiest bank channel 48.4% used at its mouth, 6.1 um needed at 90% of 11.54 um | compact-2 |
 | SLVT share | at most 32% | 8.9% to 9.4% (placed trials) | compact-trial-1 to 3 |
 | Hold, routing, DRC, LVS, IR drop, port budgets, sign-off | as the base | not measured | none |
 
@@ -170,9 +172,10 @@ full-1 was built from it. The outline that
 224.802 x 160.650 um, die 229.122 x 164.970 um, 37,798 um2. A later change
 to `rtl/` needs a reason from a report, a review or a failing test.
 
-Figures in this file come from runs closure-3 and eco-1 and their sign-off
-runs, except where the table names another run; the run records in `runs/`
-give the report lines behind them.
+Figures in this file come from the release build of 1.0.1 (databases built
+from b82ea3c, `runs/release-1.0.1.rst`) and, in release 1.0's table, from
+runs closure-3 and eco-1 and their sign-off runs, except where a table names
+another run; the run records in `runs/` give the report lines behind them.
 
 ## Tools
 
