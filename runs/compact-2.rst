@@ -110,7 +110,7 @@ first 16 minutes had shown. The release build's closure ECO was then
 starting, and its router waits up to an hour for 28 GB of free memory
 before it stops with an error. With the derivative's router holding 22 GB
 for another two hours at the rate of the first iterations, the release
-build would have failed there or run on past the session. The derivative's
+build would have failed there or been held up by about 1.5 h. The derivative's
 router was stopped (its process group ended), so that the release build ran
 unhindered; the build folder keeps everything through global route.
 
