@@ -1,0 +1,87 @@
+Compact-3: the derivative routed, and its closure ECO
+=====================================================
+
+The build folder of compact-2 (clean checkout of c326d99), taken on from its
+global route once the release build of 1.0.1 had finished routing::
+
+   make signoff-compact NUM_CORES=7
+
+It started again at 19:51 UTC, beside the release build's last sign-off
+and the ``--release`` runs (eight and two times four threads), so at seven
+threads. Because the route ran at seven threads, this build is not the
+derivative's release build, which has to be one ``make signoff-compact``
+from a clean checkout at a pinned thread count.
+
+Detailed route
+--------------
+
+2 h 03 min at seven threads, 23.9 GB at its peak (the flow's log), and
+clean::
+
+   Number of violations = 21182     (iteration 0)
+   Number of violations = 4173      (1)
+   Number of violations = 3335      (2)
+   Number of violations = 168       (3)
+   Number of violations = 6         (4)
+   Number of violations = 10        (5, guides tiles)
+   Number of violations = 6         (6, guides tiles)
+   Number of violations = 0         (7, stubborn tiles)
+
+Violations on the routed database, before the closure ECO
+-----------------------------------------------------------
+
+The closure ECO (``compact-closure``) times the routed database on its own
+extraction with the updated kit's rules and Liberty, each corner in a
+session of its own (from its log, ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - SS setup
+     - SS hold
+     - TT setup
+     - TT hold
+     - FF setup
+     - FF hold
+   * - func
+     - -74.3
+     - +15.7
+     - +171.0
+     - -12.2 (43 endpoints under 10 ps)
+     - +259.7
+     - -41.0 (268 endpoints under 10 ps)
+   * - shift
+     - +707.4
+     - +15.7
+     - +798.5
+     - -12.2 (43)
+     - +851.0
+     - -41.0 (271)
+
+By class: setup at SS (-74.3 ps), hold at TT and FF in both modes (down to
+-41.0 ps; 3 of the 271 shift endpoints are shift-only), and the port
+registers, which stand up to 124.8 ps from their clock's mean with 26
+groups beyond 25 ps, against the specification's 30 ps. The base's routed
+database started its closure at -47.2 ps of setup and 30.8 ps on the port
+registers, so the derivative's tree is the class that differs most.
+
+Closure ECO
+-----------
+
+After its first repair round: setup +11.3 / +188.9 / +272.6 ps and hold
++20.4 / +15.4 / +8.9 ps at SS / TT / FF, with 3 shift-hold buffers. The
+port-register step moved 26 early groups behind buffers of their own and
+resized 20 tree buffers above the late ones, and left the worst register at
+87.0 ps from the mean (124.8 before): a whole branch of the tree
+(``clkbuf_5_2_0_clk_regs`` and the leaves below it) is late, which the
+step's resizing of single buffers cannot bring back.
+
+Not done
+--------
+
+- The rest of the closure (routing of the touched nets, extraction), the
+  sign-off, the project's checks and the views. The port registers will
+  fail sign-off's 50 ps bar as they stand; their cause is in the clock tree
+  of the derivative's floorplan, built by the flow's clock-tree step, and
+  has to be fixed there rather than by the closure.
