@@ -77,6 +77,22 @@ resized 20 tree buffers above the late ones, and left the worst register at
 (``clkbuf_5_2_0_clk_regs`` and the leaves below it) is late, which the
 step's resizing of single buffers cannot bring back.
 
+The tree was already off after the clock-tree step. Its port-register step
+(``flow/port_skew.tcl``, in the flow's log) ended worse than it began on the
+derivative, where on the base it ended level::
+
+   port_skew: clk slow: port registers at most 55.1 ps from the mean before (u_grid_banks.arrival_word\[126\]$_DFF_P_), 83.0 ps after (u_score_out.score_data\[35\]$_DFFE_PP_)
+   port_skew: clk fast: port registers at most 51.1 ps from the mean before (u_grid_banks.arrival_word\[126\]$_DFF_P_), 62.1 ps after (u_score_out.score_data\[35\]$_DFFE_PP_)
+   port_skew: WARNING port registers remain more than 30 ps from the mean
+
+On the base the same lines read 52.6 ps before and after at the fast
+corner. On the derivative the step pulled the score-output registers on the
+west edge late while it brought the tile-port registers in, and it keeps a
+change that makes the worst register worse. The step is to keep a change
+only where the worst offset of the clock's port registers drops, as the
+closure's step already does, and the score-output registers' leaves are the
+first place to look.
+
 Not done
 --------
 
