@@ -86,12 +86,13 @@ derivative, where on the base it ended level::
    port_skew: WARNING port registers remain more than 30 ps from the mean
 
 On the base the same lines read 52.6 ps before and after at the fast
-corner. On the derivative the step pulled the score-output registers on the
-west edge late while it brought the tile-port registers in, and it keeps a
-change that makes the worst register worse. The step is to keep a change
-only where the worst offset of the clock's port registers drops, as the
-closure's step already does, and the score-output registers' leaves are the
-first place to look.
+corner. The step judges each group of late or early registers by its own
+registers alone, so a move that loads a shared tree net can push other port
+registers away from the mean; on the derivative the worst register after
+it is a score-output register on the west edge, where before it was a
+tile-port register. Judging each move by the worst offset of all the
+clock's port registers, as the closure's step does, is the first change to
+try, with the score-output registers' leaves the first place to look.
 
 Not done
 --------
