@@ -252,3 +252,14 @@ without taps and macros.
      - 52,930
      - not counted
      - :doc:`compact-2`
+   * - compact-3
+     - 9876550
+     - compact-2's build folder taken on at seven threads: detailed route clean, then the closure ECO
+     - -74.3 on the routed database (extracted, updated kit); +11.3 after the closure's first round
+     - not recorded
+     - -41.0 at FF on the routed database; +8.9 after the closure's first round
+     - 0 on every layer
+     - 0 router violations after 8 iterations
+     - not counted
+     - not counted
+     - :doc:`compact-3`

@@ -146,9 +146,16 @@ first stopped at the outline check, whose old 10 um margin rejected the
 chosen core (fixed in c326d99); run again, it reached global route as
 compact-1 did and was stopped in its second detailed-route iteration,
 because its router's 22 GB at four threads would have held up the release
-build's ECO routers. No derivative database has been routed, closed,
-extracted or signed off, so the closure ECO, `make signoff-compact`,
-`make views VARIANT=compact` and the derivative's drop are still open.
+build's ECO routers. Taken on in the same folder at seven threads once
+the release build had routed (`runs/compact-3.rst`), the detailed route
+ended clean; on its own extraction the routed database missed setup at SS
+by 74.3 ps and hold at FF by 41.0 ps, and its port registers stood up to
+124.8 ps from the mean, because the clock-tree step's port-register moves
+left them worse than it found them (55.1 to 83.0 ps). The closure's first
+round repaired setup and hold but left the port registers at 87.0 ps, over
+sign-off's 50 ps. No derivative database has been signed off, so the clock
+tree's port registers, the closure ECO, `make signoff-compact`, `make views
+VARIANT=compact` and the derivative's drop are still open.
 
 | Target | Limit | Compact, measured | Run |
 |---|---|---|---|
