@@ -94,6 +94,23 @@ tile-port register. Judging each move by the worst offset of all the
 clock's port registers, as the closure's step does, is the first change to
 try, with the score-output registers' leaves the first place to look.
 
+After its second and last repair round, on the repaired placement before
+routing (ps)::
+
+   eco:   SS setup     11.3 ps  hold     20.4 ps
+   eco:   TT setup    188.9 ps  hold     15.4 ps
+   eco:   FF setup    272.6 ps  hold     10.0 ps
+   eco:   shift SS setup    707.4 ps  hold     20.4 ps  0 hold endpoints under 10 ps
+   eco:   shift TT setup    798.5 ps  hold     15.4 ps  0 hold endpoints under 10 ps
+   eco:   shift FF setup    851.0 ps  hold     10.0 ps  0 hold endpoints under 10 ps
+   eco: 431 instances changed (388 added, 0 removed, 43 resized, 0 moved)
+   eco: wires removed from 1368 of 2256 touched nets
+
+The base's closure changed 135 instances; most of the derivative's 388
+added cells are hold buffers for the FF misses of the routed database. The
+router then started on the touched nets; its result was not in when this
+record was written.
+
 Not done
 --------
 
