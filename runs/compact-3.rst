@@ -106,11 +106,12 @@ routing (ps)::
    eco: 431 instances changed (388 added, 0 removed, 43 resized, 0 moved)
    eco: wires removed from 1368 of 2256 touched nets
 
-The base's closure changed 135 instances. The derivative's repair inserted
-363 hold buffers (357 and 6 in its two rounds, for 259 and then 6 failing
-endpoints) and 4 shift-hold buffers, against the FF misses of the routed
-database, besides 3 slew and 7 setup buffers and the port-register step's
-26. The
+The base's closure changed 135 instances. The derivative's log reports 357
+and 6 hold buffers inserted in the two rounds (for 259 and then 6 failing
+endpoints) and 4 shift-hold buffers, so most of the added cells answer the
+FF hold misses of the routed database. The log's other insertions (3 slew,
+7 setup and 26 port-register buffers) bring the sum to 403, against the
+stage's own count of 388 added instances; the difference was not traced. The
 router then started on the touched nets; its result was not in when this
 record was written.
 
