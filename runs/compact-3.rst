@@ -112,14 +112,28 @@ endpoints) and 4 shift-hold buffers, so most of the added cells answer the
 FF hold misses of the routed database. The log's other insertions (3 slew,
 7 setup and 26 port-register buffers) bring the sum to 403, against the
 stage's own count of 388 added instances; the difference was not traced. The
-router then started on the touched nets; its result was not in when this
-record was written.
+router then routed the touched nets in 28 minutes, in one attempt, with 0
+violations left. Timed on its own extraction, the result failed hold in
+both modes at every corner, and the stage stopped as it must::
+
+   eco:   func  SS setup    -74.3 ->    -11.9   hold     15.7 ->    -50.4
+   eco:   func  TT setup    171.0 ->    173.1   hold    -12.2 ->    -65.2
+   eco:   func  FF setup    259.7 ->    248.3   hold    -41.0 ->    -74.8
+
+The worst hold path at SS runs between two score accumulator registers on
+neighbouring leaves under ``clkbuf_5_2_0_clk_regs``, the buffer that the
+port-register step had raised to ``BUFx16f``: the launching leaf's buffer
+takes 35.9 ps and the capturing leaf's ``clkbuf_leaf_315_clk_regs`` 138.3 ps,
+with 118.8 fF on the branch net at SS. The routed branch net is the first
+thing to read in the next run: the step's resizing, the branch's wire after
+the ECO's route and the late branch of the tree look like one problem,
+whose cause is the clock-tree step's port-register moves above.
 
 Not done
 --------
 
-- The rest of the closure (routing of the touched nets, extraction), the
-  sign-off, the project's checks and the views. The port registers will
+- A closure that ends with both modes met: this one stopped on hold after
+  its route, as above. The sign-off, the project's checks and the views. The port registers will
   fail sign-off's 50 ps bar as they stand; their cause is in the clock tree
   of the derivative's floorplan, built by the flow's clock-tree step, and
   has to be fixed there rather than by the closure.

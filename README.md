@@ -151,9 +151,11 @@ the release build had routed (`runs/compact-3.rst`), the detailed route
 ended clean; on its own extraction the routed database missed setup at SS
 by 74.3 ps and hold at FF by 41.0 ps, and its port registers stood up to
 124.8 ps from the mean, because the clock-tree step's port-register moves
-left them worse than it found them (55.1 to 83.0 ps). The closure's first
-round repaired setup and hold but left the port registers at 87.0 ps, over
-sign-off's 50 ps. No derivative database has been signed off, so the clock
+left them worse than it found them (55.1 to 83.0 ps). The closure's repair
+rounds met setup and hold on the repaired placement but left the port
+registers at 87.0 ps, over sign-off's 50 ps, and after its route hold
+failed by up to 74.8 ps on the late branch of the tree, so the stage
+stopped. No derivative database has been signed off, so the clock
 tree's port registers, the closure ECO, `make signoff-compact`, `make views
 VARIANT=compact` and the derivative's drop are still open.
 
