@@ -129,6 +129,13 @@ thing to read in the next run: the step's resizing, the branch's wire after
 the ECO's route and the late branch of the tree look like one problem,
 whose cause is the clock-tree step's port-register moves above.
 
+The build went on through its remaining steps and closed with
+``2 passed, 8 failed`` at 23:03 UTC: the route (``compact-finish``) and the
+bump check (``compact-bumps-check``, the committed feed points equal those
+written from this floorplan) passed; the closure failed as above, and the
+sign-off and the checks that need the closed database failed for want of
+it.
+
 Not done
 --------
 
