@@ -39,3 +39,10 @@ export CHANNEL_WIDTH = 10.0
 # the free room above the band's own utilization, where the base's fixed 0.62
 # left a quarter of its band, the south-east corner most of all, nearly empty
 export PLACE_DENSITY_LB_ADDON = 0.10
+
+# Clock tree: the port-register step lifts the long-wire chains only, each
+# level judged by the worst offset of all port registers of the clock
+# (flow/port_skew_global.tcl). The base's group-by-group moves left the
+# derivative's port registers further from the mean than the tree had built
+# them (55.1 ps before, 83.0 ps after at SS, compact-3).
+export PORT_SKEW_JUDGE = global

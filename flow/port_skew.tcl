@@ -205,6 +205,12 @@ foreach name [reached_registers $input_nets forward] {
   dict set ::input_registers $name 1
 }
 
+# The derivative judges each move against all port registers of its clock
+if {[info exists ::env(PORT_SKEW_JUDGE)] && $::env(PORT_SKEW_JUDGE) eq "global"} {
+  source $::env(FLOW_SCRIPTS)/port_skew_global.tcl
+  return
+}
+
 set heads {}
 dict for {name offsets} $before {
   if {[tcl::mathfunc::min {*}[dict values $offsets]] <= 20} {
