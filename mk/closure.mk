@@ -34,7 +34,12 @@ CLOSURE_VIEWS = $(if $(filter compact,$(DERIVATIVE)),$(ECO_VIEWS),$(INSTALLED_VI
 # Port registers beyond 25 ps of their clock's mean are moved behind a buffer
 # of their own, which leaves 5 ps of the specification's 30 ps to routing.
 # Shift mode is timed beside the functional mode after every repair round.
-CLOSURE_MARGINS = ECO_SETUP_MARGIN=10 ECO_SLEW_MARGIN=5 ECO_CAP_MARGIN=5 ECO_PORT_SKEW=25 \
+# The derivative's closure repairs setup 30 ps beyond the target: in its
+# first release build (compact-4) routing the touched nets took 20.1 ps of
+# SS setup from the repaired placement (+10.9 to -9.2 ps), where the base's
+# took less than its 10 ps.
+CLOSURE_SETUP_MARGIN = $(if $(filter compact,$(DERIVATIVE)),30,10)
+CLOSURE_MARGINS = ECO_SETUP_MARGIN=$(CLOSURE_SETUP_MARGIN) ECO_SLEW_MARGIN=5 ECO_CAP_MARGIN=5 ECO_PORT_SKEW=25 \
   ECO_SHIFT_SDC=$(CURDIR)/constraints/rce_shift.sdc
 
 .PHONY: closure closure-repair closure-extract
