@@ -914,6 +914,12 @@ foreach mode {func shift} {
       [dict get $before setup] [dict get $after setup] [dict get $before hold] [dict get $after hold]]
   }
 }
+# With ECO_NEXT_PASS set, a miss after routing is left to a second pass that
+# starts from this result and its own extraction
 if {[print_misses "after the ECO" $modes_after]} {
-  error "eco: slack is negative after routing"
+  if {[env_var_exists_and_non_empty ECO_NEXT_PASS]} {
+    puts "eco: slack is negative after routing, left to the next pass"
+  } else {
+    error "eco: slack is negative after routing"
+  }
 }

@@ -55,6 +55,32 @@ ECO_SCRIPTS = flow/eco.tcl flow/eco_mode_timing.tcl flow/eco_port_skew.tcl flow/
 
 closure: $(CLOSURE_RESULTS)/6_final.gds
 
+ifeq ($(DERIVATIVE),compact)
+# The derivative's closure runs in two passes. In compact-4 the first pass's
+# repair read +30.5 ps at SS with its changed nets estimated from their global
+# routes, while the same repaired placement on the start extraction read
+# -2.3 ps on the worst path, and -11.3 ps once routed. The first pass keeps
+# its result when routing leaves a miss; the second starts from that result
+# and its own extraction, so it repairs what the extraction shows, with the
+# base's 10 ps margin, and fails the stage on any miss after its route.
+CLOSURE_PASS1 = $(CLOSURE_RESULTS)/6_1_pass1.odb
+
+$(CLOSURE_PASS1): $(CLOSURE_SPEF) $(ECO_SCRIPTS)
+	$(RUN) FLOW_VARIANT=$(CLOSURE_VARIANT) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_closure \
+	  $(CLOSURE_VIEWS) $(CLOSURE_MARGINS) ECO_NEXT_PASS=1 ECO_ODB=$(CLOSURE_SOURCE)/6_final.odb \
+	  ECO_SDC=$(CLOSURE_SOURCE)/6_final.sdc ECO_SPEF=$(CLOSURE_SPEF)
+	cp $(CLOSURE_RESULTS)/6_1_fill.spef $(CLOSURE_RESULTS)/6_1_pass1.spef
+	cp $(CLOSURE_RESULTS)/6_1_fill.odb $@
+
+$(CLOSURE_RESULTS)/6_final.gds: $(CLOSURE_PASS1)
+	$(RUN) FLOW_VARIANT=$(CLOSURE_VARIANT) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_closure_pass2 \
+	  $(CLOSURE_VIEWS) $(subst ECO_SETUP_MARGIN=$(CLOSURE_SETUP_MARGIN),ECO_SETUP_MARGIN=10,$(CLOSURE_MARGINS)) \
+	  ECO_ODB=$(CLOSURE_PASS1) ECO_SDC=$(CLOSURE_SOURCE)/6_final.sdc ECO_SPEF=$(CLOSURE_RESULTS)/6_1_pass1.spef
+	$(ORFS) FLOW_VARIANT=$(CLOSURE_VARIANT) do-6_report
+	cp $(CLOSURE_RESULTS)/6_1_fill.sdc $(CLOSURE_RESULTS)/6_final.sdc
+	cp $(CLOSURE_SOURCE)/scan_chains.txt $(CLOSURE_RESULTS)/scan_chains.txt
+	$(ORFS) FLOW_VARIANT=$(CLOSURE_VARIANT) do-gds
+else
 $(CLOSURE_RESULTS)/6_final.gds: $(CLOSURE_SPEF) $(ECO_SCRIPTS)
 	$(RUN) FLOW_VARIANT=$(CLOSURE_VARIANT) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_closure \
 	  $(CLOSURE_VIEWS) $(CLOSURE_MARGINS) ECO_ODB=$(CLOSURE_SOURCE)/6_final.odb \
@@ -63,6 +89,7 @@ $(CLOSURE_RESULTS)/6_final.gds: $(CLOSURE_SPEF) $(ECO_SCRIPTS)
 	cp $(CLOSURE_RESULTS)/6_1_fill.sdc $(CLOSURE_RESULTS)/6_final.sdc
 	cp $(CLOSURE_SOURCE)/scan_chains.txt $(CLOSURE_RESULTS)/scan_chains.txt
 	$(ORFS) FLOW_VARIANT=$(CLOSURE_VARIANT) do-gds
+endif
 
 # The closure up to the router, which writes 6_0_repaired.odb for judging
 closure-repair: $(CLOSURE_SPEF)
