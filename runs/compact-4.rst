@@ -1,0 +1,228 @@
+Compact-4: the derivative's release build
+=========================================
+
+``make signoff-compact NUM_CORES=12`` in a fresh clone of e6af438 with an
+empty build folder and the machine to itself, started at 00:13:40 UTC.
+
+What changed and why
+--------------------
+
+compact-3 showed that the clock tree step's port-register moves
+(``flow/port_skew.tcl``) took the derivative's port registers from 55.1 to
+83.0 ps off their clock's mean at SS: each group of late or early registers
+was moved when its own registers came nearer the mean, while the move
+loaded a net higher up the tree and delayed every register below it. On the
+routed database that became 124.8 ps, the closure's port-register step
+resized the branch above the late registers, and the closure's route then
+failed hold on that branch.
+
+e6af438 gives the derivative its own judgement of that step
+(``PORT_SKEW_JUDGE = global`` in ``flow/config_compact.mk``, which sources
+``flow/port_skew_global.tcl``): only the lift of the long-wire chains to the
+north strip stays, and each level that it tries is timed on a whole estimate
+of the placement and kept only when it lowers the worst offset of every port
+register of the clock, at both corners, against the mean measured again.
+The group moves are left to the closure, which makes them on the routed
+database's extraction. The base's step runs as before (the new branch is
+taken only with that variable set).
+
+Two faster forms were tried on compact-3's placement first and dropped:
+estimating only the changed nets after each try drifted up to 10 ps from a
+whole estimate once a net's pins had been moved back and forth, and the
+closure's own step (new buffers for early groups, resizing above late
+ones), run on placement estimates, found no early group and one resize,
+which a whole estimate showed to gain nothing.
+
+Clock tree
+----------
+
+From the flow's log (``4_1_cts``), placement estimates::
+
+   port_skew: chain from wire10876 with 29 late registers fed from clknet_3_7_0_clk_regs, clk port registers at most 54.3 ps off (55.1 before)
+   port_skew: chain from wire10877 with 19 late registers fed from clknet_3_7_0_clk_regs, clk port registers at most 50.4 ps off (54.3 before)
+   port_skew: clk slow: port registers at most 55.1 ps from the mean before (u_grid_banks.arrival_word\[126\]$_DFF_P_), 50.4 ps after (u_grid_banks.arrival_word\[32\]$_DFF_P_)
+   port_skew: clk fast: port registers at most 51.1 ps from the mean before (u_grid_banks.arrival_word\[126\]$_DFF_P_), 49.3 ps after (u_grid_banks.arrival_word\[32\]$_DFF_P_)
+
+compact-3's step had ended at 83.0 and 62.1 ps. The hold repair after the
+tree inserted 2,942 buffers (compact-3: 3,757).
+
+Global route
+------------
+
+0 overflow on every layer, 25.12% used, 590,504 um of wire (compact-2:
+25.23%, 593,599 um). ``make compact-setup-report`` on the globally routed
+database (placement estimates, clocks propagated, the kit's SS Liberty)::
+
+   setup_report: setup at slow: worst 15.6 ps (+1.6% of the clk period), total 0.0 ps
+
+``make compact-congestion-map``: no tile above 100%, 25.19% of tiles full,
+the worst on M4 at the south edge, and the band under the bank channels the
+busiest part of the die.
+
+.. image:: compact-4-congestion.png
+
+``make channel-usage`` at the channel mouths (routes on M3, M5 and M7 across
+the cut, against the router's capacity there; the last column is the width
+those routes would need at 90%):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - Width (um)
+     - Routes, of which return path
+     - Use
+     - Width at 90% (um)
+   * - range buffers (west)
+     - 6.00
+     - 198, 94
+     - 60.2%
+     - 3.43
+   * - banks 0 and 1
+     - 11.54
+     - 297, 242
+     - 40.5%
+     - 5.13
+   * - banks 2 and 3
+     - 11.54
+     - 330, 158
+     - 45.0%
+     - 5.70
+   * - banks 4 and 5
+     - 11.54
+     - 349, 148
+     - 47.7%
+     - 6.04
+   * - banks 6 and 7
+     - 11.54
+     - 290, 237
+     - 41.7%
+     - 5.02
+
+Detailed route
+--------------
+
+1 h 19 min at twelve threads, 25.8 GB at its peak (the flow's log), clean
+after its iterations::
+
+   Number of violations = 21220     (iteration 0)
+   Number of violations = 3954      (1)
+   Number of violations = 3220      (2)
+   Number of violations = 223       (3)
+   Number of violations = 7         (4)
+   ...
+   Number of violations = 0         (last)
+
+Violations on the routed database, before the closure ECO
+-----------------------------------------------------------
+
+The closure (``compact-closure``) times the routed database on its own
+extraction with the updated kit's rules and Liberty, each corner in a
+session of its own (from its log, ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - SS setup
+     - SS hold
+     - TT setup
+     - TT hold
+     - FF setup
+     - FF hold
+   * - func
+     - -61.9
+     - +23.2
+     - +170.4
+     - +11.5
+     - +258.5
+     - +2.1 (86 endpoints under 10 ps)
+   * - shift
+     - +675.9
+     - +23.2
+     - +781.5
+     - +11.5
+     - +843.5
+     - +2.1 (86)
+
+By class: setup at SS (-61.9 ps), hold under the 10 ps margin at FF (86
+endpoints, none missing), and the port registers, at most 39.7 ps from
+their clock's mean with 26 groups beyond 25 ps (compact-3's routed
+database: -74.3 ps of setup, hold -41.0 ps at FF on 268 endpoints, port
+registers at 124.8 ps).
+
+First closure, with a setup margin of 10 ps
+-------------------------------------------
+
+The port-register step resized nine tree buffers above late groups
+(``clkbuf_3_3_0_clk_regs``, ``clkbuf_5_28_0``, ``clkbuf_5_15_0`` twice,
+``clkbuf_3_7_0`` and the leaves 90 to 99) and ended at 23.7 ps from the
+mean, with no new buffer. One repair round met both modes on the repaired
+placement, with 143 instances changed (103 added, 40 resized) and the wires
+of 370 of 683 touched nets removed; the router then left 0 violations. On
+its own extraction the result missed setup at SS by 9.2 ps (ps)::
+
+   eco:   func  SS setup    -61.9 ->     -9.2   hold     23.2 ->     24.4
+   eco:   func  TT setup    170.4 ->    193.6   hold     11.5 ->     16.1
+   eco:   func  FF setup    258.5 ->    273.3   hold      2.1 ->      9.0
+   eco:   shift SS setup    675.9 ->    675.9   hold     23.2 ->     24.4
+   eco:   shift TT setup    781.5 ->    781.5   hold     11.5 ->     16.1
+   eco:   shift FF setup    843.5 ->    843.5   hold      2.1 ->      9.0
+
+The repaired placement had read +10.9 ps at SS, so routing the touched
+nets took 20.1 ps, twice the margin. The worst path after the route runs
+from ``g_marcher[5].u_marcher.x[0]`` to ``fetch_req`` of the same marcher;
+its placement buffer ``place7691`` (``BUFx2_ASAP7_75t_SL``) takes 137.5 ps
+into 18.9 fF. The stage stopped as it must, and the build closed
+``2 passed, 8 failed`` at 02:56 UTC (route and bump check passed; the
+closure failed, and the steps after it had no closed database).
+
+14657b0 sets the derivative's closure margin to 30 ps (the base keeps its
+10 ps), and ``make signoff-compact NUM_CORES=12`` was started again in the
+same build folder at 03:00 UTC. Its flow steps were up to date, so it began
+again at the closure, from the same routed database and extraction.
+
+Second closure, with a setup margin of 30 ps
+--------------------------------------------
+
+Started at 03:00 UTC. The port-register step made the same nine resizes
+(23.7 ps after the step). The repair round met both modes at +30.5 ps of SS
+setup on the repaired placement, with 170 instances changed (107 added, 63
+resized) and the wires of 391 of 792 touched nets removed; the router left
+0 violations after 14.4 minutes. On its own extraction the result missed
+again, on the same path and by more::
+
+   eco:   func  SS setup    -61.9 ->    -11.3   hold     23.2 ->     24.4
+   eco:   func  TT setup    170.4 ->    194.9   hold     11.5 ->     16.1
+   eco:   func  FF setup    258.5 ->    273.4   hold      2.1 ->      9.0
+
+The build closed ``2 passed, 8 failed`` again at 03:44 UTC.
+
+Why the margin did not help. That path, from ``g_marcher[5].u_marcher.x[0]``
+to ``fetch_req``, is the routed database's worst (-61.9 ps on its
+extraction). The repair changed two of its cells' Vt (``place7691`` L to SL,
+``_84570_`` R to SL) and nothing else on it. Timed in a session of its own at
+SS on the start extraction (``report_checks -through place7691/Y``), the
+repaired placement reads -2.3 ps on that path, and the routed result -11.3
+ps on its own extraction; the repair's session had read at least +30.5 ps,
+with the nets whose pins changed estimated from their global routes. The
+net that ``place7691`` drives kept its capacitance through the route (15.4
+and 15.3 fF in the two extractions). So the repair's view of the paths
+around its changes is optimistic by some 30 ps, and a larger margin only
+moves the repair's target, not what it sees.
+
+Two passes
+----------
+
+65200b3 runs the derivative's closure in two passes (``mk/closure.mk``; the
+base's closure is unchanged). The first pass keeps its routed result when a
+miss is left (``ECO_NEXT_PASS``). The second starts from that result and its
+own extraction, so its repair sees what the extraction shows, with the
+base's 10 ps margin; any miss after its route fails the stage.
+
+The first pass's result was the second closure's above: its database and
+extraction were copied to ``6_1_pass1.odb`` and ``6_1_pass1.spef``, as the
+first pass's rule does (that rule differs from the stage that wrote them
+only in not stopping on the miss), and ``make signoff-compact
+NUM_CORES=12`` was started again in the same folder at 03:49 UTC, so that it
+ran the second pass and the steps after it.
