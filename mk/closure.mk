@@ -62,7 +62,10 @@ ifeq ($(DERIVATIVE),compact)
 # -2.3 ps on the worst path, and -11.3 ps once routed. The first pass keeps
 # its result when routing leaves a miss; the second starts from that result
 # and its own extraction, so it repairs what the extraction shows, with the
-# base's 10 ps margin, and fails the stage on any miss after its route.
+# base's 10 ps margin, and fails the stage on any miss after its route. It
+# starts from a closed database, as the kit-update ECO does, so it routes
+# globally afresh and estimates the changed nets from placement (ECO_START,
+# mk/eco.mk): from the first pass's guides the resizer stopped with RSZ-0074.
 CLOSURE_PASS1 = $(CLOSURE_RESULTS)/6_1_pass1.odb
 
 $(CLOSURE_PASS1): $(CLOSURE_SPEF) $(ECO_SCRIPTS)
@@ -75,7 +78,8 @@ $(CLOSURE_PASS1): $(CLOSURE_SPEF) $(ECO_SCRIPTS)
 $(CLOSURE_RESULTS)/6_final.gds: $(CLOSURE_PASS1)
 	$(RUN) FLOW_VARIANT=$(CLOSURE_VARIANT) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_closure_pass2 \
 	  $(CLOSURE_VIEWS) $(subst ECO_SETUP_MARGIN=$(CLOSURE_SETUP_MARGIN),ECO_SETUP_MARGIN=10,$(CLOSURE_MARGINS)) \
-	  ECO_ODB=$(CLOSURE_PASS1) ECO_SDC=$(CLOSURE_SOURCE)/6_final.sdc ECO_SPEF=$(CLOSURE_RESULTS)/6_1_pass1.spef
+	  $(ECO_START) ECO_ODB=$(CLOSURE_PASS1) ECO_SDC=$(CLOSURE_SOURCE)/6_final.sdc \
+	  ECO_SPEF=$(CLOSURE_RESULTS)/6_1_pass1.spef
 	$(ORFS) FLOW_VARIANT=$(CLOSURE_VARIANT) do-6_report
 	cp $(CLOSURE_RESULTS)/6_1_fill.sdc $(CLOSURE_RESULTS)/6_final.sdc
 	cp $(CLOSURE_SOURCE)/scan_chains.txt $(CLOSURE_RESULTS)/scan_chains.txt
