@@ -226,3 +226,17 @@ first pass's rule does (that rule differs from the stage that wrote them
 only in not stopping on the miss), and ``make signoff-compact
 NUM_CORES=12`` was started again in the same folder at 03:49 UTC, so that it
 ran the second pass and the steps after it.
+
+The second pass's first start (65200b3) timed the first pass's result on its
+own extraction as the second closure had (-11.3 ps at SS; port registers
+at most 25.1 ps from the mean, so its port-register step changed nothing),
+and then stopped in its first repair with::
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin 'place9473/Y' and net 'net9472' ...
+
+This is the failure that the kit-update ECO meets on the closed base
+(``flow/eco.tcl`` gives the cause: the guides date from before the
+closure's route). 5d4f5ae starts the second pass as that ECO starts, with a
+fresh global route and the changed nets estimated from placement
+(``ECO_START`` of ``mk/eco.mk``), and ``make signoff-compact NUM_CORES=12``
+was started again at 04:13 UTC.
