@@ -179,13 +179,13 @@ closure failed, and the steps after it had no closed database).
 
 14657b0 sets the derivative's closure margin to 30 ps (the base keeps its
 10 ps), and ``make signoff-compact NUM_CORES=12`` was started again in the
-same build folder at 03:00 UTC. Its flow steps were up to date, so it began
+same build folder at 03:04 UTC. Its flow steps were up to date, so it began
 again at the closure, from the same routed database and extraction.
 
 Second closure, with a setup margin of 30 ps
 --------------------------------------------
 
-Started at 03:00 UTC. The port-register step made the same nine resizes
+Started at 03:04 UTC. The port-register step made the same nine resizes
 (23.7 ps after the step). The repair round met both modes at +30.5 ps of SS
 setup on the repaired placement, with 170 instances changed (107 added, 63
 resized) and the wires of 391 of 792 touched nets removed; the router left
@@ -239,4 +239,4 @@ This is the failure that the kit-update ECO meets on the closed base
 closure's route). 5d4f5ae starts the second pass as that ECO starts, with a
 fresh global route and the changed nets estimated from placement
 (``ECO_START`` of ``mk/eco.mk``), and ``make signoff-compact NUM_CORES=12``
-was started again at 04:13 UTC.
+was started again at 04:10 UTC.
