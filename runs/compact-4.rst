@@ -240,3 +240,52 @@ closure's route). 5d4f5ae starts the second pass as that ECO starts, with a
 fresh global route and the changed nets estimated from placement
 (``ECO_START`` of ``mk/eco.mk``), and ``make signoff-compact NUM_CORES=12``
 was started again at 04:10 UTC.
+
+Second pass
+-----------
+
+From the first pass's result on its own extraction (-11.3 ps at SS, hold
++9.0 ps at FF on 6 endpoints under the 10 ps margin, port registers at most
+25.1 ps from the mean, one group beyond 25 ps that no resize brought in).
+One repair round met both modes on the repaired placement (+16.2 ps at SS)
+with 12 instances changed (6 added, 6 resized) and the wires of 16 of 48
+touched nets removed; the router took 12.2 minutes and left 0 violations.
+On its own extraction, each corner in a session of its own (ps)::
+
+   eco:   func  SS setup    -11.3 ->     15.0   hold     24.4 ->     24.4
+   eco:   func  TT setup    194.9 ->    194.0   hold     16.1 ->     16.4
+   eco:   func  FF setup    273.4 ->    273.4   hold      9.0 ->     10.0
+   eco:   shift SS setup    675.9 ->    675.9   hold     24.4 ->     24.4
+   eco:   shift TT setup    781.5 ->    781.5   hold     16.1 ->     16.4
+   eco:   shift FF setup    843.5 ->    843.5   hold      9.0 ->     10.0
+
+The stage passed (``compact-closure passed``), and so did the bump check.
+
+Violations by class, routed database against the closed one (the closure's
+own timing, ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Routed (``compact/6_final.odb``)
+     - Closed (``compact_closed/6_final.odb``)
+   * - Setup, SS, functional
+     - -61.9
+     - +15.0
+   * - Hold, FF, both modes
+     - +2.1, 86 endpoints under 10 ps
+     - +10.0, none under 10 ps
+   * - Port registers from the clock's mean
+     - 39.7 ps, 26 groups beyond 25 ps
+     - 25.1 ps on the first pass's extraction (sign-off's figure below)
+   * - Router violations
+     - 0
+     - 0
+
+Unit picture of the closed database (``make unit-picture``): the logic
+spreads over the whole band under the macro row, the scorer across the
+south, the marchers to the east, the beam setup and pose input to the west,
+and the crossbar along the channel mouths.
+
+.. image:: compact-4-units.png
