@@ -238,19 +238,6 @@ proc shift_only {endpoints} {
 # The main session times the functional mode, in which the scan inputs are
 # constant, so the count comes from the buffer's fast-corner delay
 # (BUFx2_ASAP7_75t_R, about 13 ps at FF).
-# Repair slew and capacitance on the nets that the test ports drive. The
-# functional constraints hold scan_en and test_mode by case analysis, so
-# repair_design leaves their constant nets alone, while sign-off checks the
-# slew on them in every mode: the derivative's closed database had 35 scan
-# enable pins over the 320 ps limit behind one BUFx10 with 84 loads. The case
-# analysis is lifted for this repair alone.
-proc repair_test_port_slew {design_args} {
-  set ports [get_ports {scan_en test_mode}]
-  unset_case_analysis $ports
-  repair_design {*}$design_args
-  set_case_analysis 0 $ports
-}
-
 proc repair_shift_hold {endpoints setup_margin} {
   set added 0
   set left 0
@@ -667,9 +654,6 @@ for {set round 1} {$round <= $rounds} {incr round} {
   repair_timing -setup -setup_margin $setup_margin {*}$repair_args
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$repair_args
   repair_shift_hold $shift_endpoints $setup_margin
-  if {[env_var_exists_and_non_empty ECO_TEST_PORT_SLEW]} {
-    repair_test_port_slew $design_args
-  }
 
   # Lock every cell that the ECO left as it was
   set locked {}

@@ -66,8 +66,6 @@ ifeq ($(DERIVATIVE),compact)
 # starts from a closed database, as the kit-update ECO does, so it routes
 # globally afresh and estimates the changed nets from placement (ECO_START,
 # mk/eco.mk): from the first pass's guides the resizer stopped with RSZ-0074.
-# It also repairs the slew of the test ports' nets, which the functional
-# constraints hold constant (ECO_TEST_PORT_SLEW, flow/eco.tcl).
 CLOSURE_PASS1 = $(CLOSURE_RESULTS)/6_1_pass1.odb
 
 $(CLOSURE_PASS1): $(CLOSURE_SPEF) $(ECO_SCRIPTS)
@@ -80,7 +78,7 @@ $(CLOSURE_PASS1): $(CLOSURE_SPEF) $(ECO_SCRIPTS)
 $(CLOSURE_RESULTS)/6_final.gds: $(CLOSURE_PASS1)
 	$(RUN) FLOW_VARIANT=$(CLOSURE_VARIANT) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_closure_pass2 \
 	  $(CLOSURE_VIEWS) $(subst ECO_SETUP_MARGIN=$(CLOSURE_SETUP_MARGIN),ECO_SETUP_MARGIN=10,$(CLOSURE_MARGINS)) \
-	  $(ECO_START) ECO_TEST_PORT_SLEW=1 ECO_ODB=$(CLOSURE_PASS1) ECO_SDC=$(CLOSURE_SOURCE)/6_final.sdc \
+	  $(ECO_START) ECO_ODB=$(CLOSURE_PASS1) ECO_SDC=$(CLOSURE_SOURCE)/6_final.sdc \
 	  ECO_SPEF=$(CLOSURE_RESULTS)/6_1_pass1.spef
 	$(ORFS) FLOW_VARIANT=$(CLOSURE_VARIANT) do-6_report
 	cp $(CLOSURE_RESULTS)/6_1_fill.sdc $(CLOSURE_RESULTS)/6_final.sdc
