@@ -289,3 +289,75 @@ south, the marchers to the east, the beam setup and pose input to the west,
 and the crossbar along the channel mouths.
 
 .. image:: compact-4-units.png
+
+Sign-off and the project's checks (second pass's database)
+----------------------------------------------------------
+
+The build's remaining steps, at 04:33 to 04:48 UTC::
+
+   SIGNOFF FAIL rce_compact (not signed off): 27 passed; failed: electrical, record; not applicable: frozen, antenna, rebuilt, levels, faults
+   signoff-compact: signoff-run-compact FAILED
+   signoff-compact: scan-shift-compact passed
+   signoff-compact: scan-shift-fault-compact passed
+   signoff-compact: place-figures-compact passed
+   signoff-compact: clock-report-compact passed
+   signoff-compact: clock-report-fault-compact passed
+   signoff-compact: banned-count-compact passed
+
+``record`` fails because ``runs/signoff.csv`` has no row for
+``rce_compact`` yet (the command asks for a ``--record`` run first), which
+was not run, because of the other failure. ``electrical`` fails on slew::
+
+   fail slew/func/SS: 35 pins over; worst u_bank_xbar.g_arbiter[2].output_word[110]$_DFF_P_/SE 0.3609 ns (at most 0.32)
+   fail slew/func/FF: 36 pins over; worst ... 0.3724 ns (at most 0.32)
+
+(and the same in shift mode and at TT). The pins are scan-enable pins on
+``net10539``, 84 loads behind one ``BUFx10_ASAP7_75t_SL`` (``place10540``).
+The flow's repairs run with the scan ports free, but the closure's
+constraints hold ``scan_en`` and ``test_mode`` by case analysis, so its
+``repair_design`` never sees the slew of their constant nets, while
+sign-off checks slew in every mode. Capacitance passed (worst 10.5 fF of
+23.04).
+
+The other figures of that sign-off (``build/signoff/rce_compact/report.json``):
+
+- setup +15.0 / +194.0 / +273.4 ps and hold +24.4 / +16.4 / +10.0 ps at
+  SS / TT / FF in functional mode; shift setup +675.9 ps, shift hold as
+  functional;
+- port registers of ``clk`` 22.5 / 21.4 / 25.2 ps from the mean at SS / TT
+  / FF (at most 50 at sign-off, 30 in the specification), 0 of 410 over;
+  clock-pin slew 21.5 ps at TT;
+- static drop 1.45% (9.15 mV) on VDD and 0.61% on VSS, at the 180 and 180
+  feed points of ``signoff/rce_compact.bumps.toml``;
+- 73.08 mW; 52,117 placed cells and 11 macros, 66.2% utilization, SLVT
+  4,769 cells (9.2%, ``make place-figures``); die 33,140 um\ :sup:`2`
+  (``goals``: at most 34,000); 0 router and 0 deck violations; LVS, routing,
+  crossings, equivalence, gate-level simulation, coverage (100% lines and
+  branches), mutants (96.7% and 90.0%), bench (878 cycles, 0.597 steps per
+  marcher per cycle) passed.
+
+A repair of the test ports' slew was added to the second pass (d1c785a:
+lift the case analysis on ``scan_en`` and ``test_mode``, ``repair_design``,
+hold them again) and the build run again from the second pass at 04:51 UTC.
+That ``repair_design`` stopped with RSZ-0074 on net ``_00014_`` (the
+resizer builds its buffer trees from the closed database's guides, the
+failure described in ``flow/eco.tcl``), so a6ba549 reverts it: the
+committed flow builds the second pass above, which met timing and fails
+sign-off on the scan-enable slew. That run was stopped at 05:02 UTC.
+
+Not done
+--------
+
+- The scan-enable slew (35 pins, up to 52 ps over the 320 ps limit). The
+  repair must not build trees from the guides: sizing up the scan-enable
+  buffers of over-limit nets, or splitting their loads with
+  ``insert_buffer -load_pins`` as the port-register step does, in the
+  second pass with the case analysis lifted, is the next change to try.
+- ``signoff run signoff/rce_compact.toml --record`` and ``--release``,
+  ``make views VARIANT=compact`` and its read-back check.
+- A ``make signoff-compact`` that passes from a clean checkout: this build
+  began from a clean checkout of e6af438 and took 14657b0, 65200b3 and
+  5d4f5ae into its folder between runs, so it is not that build. Its first
+  pass's output was copied into the second pass's input by hand once
+  (above), and once its date was renewed so that make would not run the
+  first pass again for a change that did not concern it.
