@@ -263,3 +263,14 @@ without taps and macros.
      - not counted
      - not counted
      - :doc:`compact-3`
+   * - compact-4
+     - 9876550
+     - clean checkout of e6af438 at twelve threads: route clean, closure in two passes met both modes, sign-off 27 passed, failed on scan-enable slew and the missing record row
+     - -61.9 on the routed database (extracted, updated kit); +15.0 after the closure (sign-off)
+     - 0.0 after the closure
+     - +2.1 at FF on the routed database; +10.0 after the closure (sign-off)
+     - 0 on every layer
+     - 0 router and 0 deck violations
+     - 52,117
+     - 7,501 (sign-off's cell area)
+     - :doc:`compact-4`

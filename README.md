@@ -141,35 +141,46 @@ synthesis on, with its own sign-off configuration
 `make signoff-compact` and `make views VARIANT=compact`. Its floorplan was
 chosen from three trials through global route (`runs/compact-trial-1.rst`
 to `compact-trial-3.rst`) and reviewed (entries D1 to D6 of the design
-review). `make signoff-compact` from a clean checkout (`runs/compact-2.rst`)
-first stopped at the outline check, whose old 10 um margin rejected the
-chosen core (fixed in c326d99); run again, it reached global route as
-compact-1 did and was stopped in its second detailed-route iteration,
-because its router's 22 GB at four threads would have held up the release
-build's ECO routers. Taken on in the same folder at seven threads once
-the release build had routed (`runs/compact-3.rst`), the detailed route
-ended clean; on its own extraction the routed database missed setup at SS
-by 74.3 ps and hold at FF by 41.0 ps, and its port registers stood up to
-124.8 ps from the mean, because the clock-tree step's port-register moves
-left them worse than it found them (55.1 to 83.0 ps). The closure's repair
-rounds met setup and hold on the repaired placement but left the port
-registers at 87.0 ps, over sign-off's 50 ps, and after its route hold
-failed by up to 74.8 ps on the late branch of the tree, so the stage
-stopped. No derivative database has been signed off, so the clock
-tree's port registers, the closure ECO, `make signoff-compact`, `make views
-VARIANT=compact` and the derivative's drop are still open.
+review). Earlier builds (`runs/compact-2.rst`, `compact-3.rst`) found the
+clock tree step's port-register moves leaving the port registers worse than
+it found them (55.1 to 83.0 ps); the derivative now keeps only that step's
+chain lift, judged by the worst offset of every port register
+(`flow/port_skew_global.tcl`). compact-4 (`runs/compact-4.rst`), from a
+clean checkout of e6af438 at twelve threads, routed clean and its closure,
+now in two passes (the second repairs on the first's own extraction, after
+the first pass's estimates read 40 ps optimistic on the worst path), met
+both modes at every corner. Its sign-off on the closed database (commit
+5d4f5ae's flow) ended `SIGNOFF FAIL rce_compact (not signed off): 27
+passed; failed: electrical, record`: 35 scan-enable pins are up to 52 ps
+over the 320 ps slew limit, because the closure's constraints hold
+`scan_en` constant, so its repair never sees that net; and
+`runs/signoff.csv` has no derivative row, as no `--record` run was made. A
+repair of that slew (d1c785a) stopped with RSZ-0074 and was reverted. Open:
+the scan-enable slew, the `--record` and `--release` runs, `make views
+VARIANT=compact`, and a `make signoff-compact` that passes from a clean
+checkout (compact-4 took three flow commits into its folder between runs).
+The project's checks on the closed database passed: scan shift through all
+16 chains and its broken copy, placement figures, clock report and its
+fault copy, banned-cell count, bump check.
 
 | Target | Limit | Compact, measured | Run |
 |---|---|---|---|
-| Die area | at most 34,000 um2 | 33,140 um2 (206.982 x 160.110 um) | compact-1 |
+| Die area | at most 34,000 um2 | 33,140 um2 (206.982 x 160.110 um) | compact-1, compact-4 sign-off |
 | Outline | rectangle, 1.2 : 1 to 1.6 : 1 | 1.30 : 1 | compact-1 |
-| Starting utilization | 63% to 65% | 64% | compact-1 |
-| Banned cells | 0 | 0 of 47,898 in the synthesized netlist | compact-trial-1 |
-| Global route | no overflow | 0 on every layer, 25.23% used | compact-1, compact-2 |
-| Setup at SS, 1.0 GHz | no violation | +12.1 ps on the globally routed database (placement estimates, clocks propagated) | compact-2 |
-| Pin channels | wide enough for the return path | busiest bank channel 48.4% used at its mouth, 6.1 um needed at 90% of 11.54 um | compact-2 |
-| SLVT share | at most 32% | 8.9% to 9.4% (placed trials) | compact-trial-1 to 3 |
-| Hold, routing, DRC, LVS, IR drop, port budgets, sign-off | as the base | not measured | none |
+| Starting utilization | 63% to 65% | 64%; 66.2% final | compact-1, compact-4 |
+| Banned cells | 0 | 0 on the closed database (`make banned-count`) | compact-4 |
+| Global route | no overflow | 0 on every layer, 25.12% used | compact-4 |
+| Setup at SS, 1.0 GHz | no violation | +15.0 ps (+194.0 TT, +273.4 FF); -61.9 on the routed database before the closure | compact-4 sign-off |
+| Hold, both modes, every corner | no violation | +24.4 / +16.4 / +10.0 ps at SS / TT / FF | compact-4 sign-off |
+| Port registers near the mean | specification's 30 ps; sign-off's 50 ps | 22.5 / 21.4 / 25.2 ps at SS / TT / FF | compact-4 sign-off |
+| Slew | Liberty and SDC limits | **35 scan-enable pins over, worst 372.4 ps of 320 at FF (open)** | compact-4 sign-off |
+| SLVT share | at most 32% | 9.2% (4,769 cells) | compact-4 (`make place-figures`) |
+| Static IR drop per rail | at most 2% | 1.45% VDD, 0.61% VSS | compact-4 sign-off |
+| Power | reported | 73.08 mW | compact-4 sign-off |
+| Routing, DRC, LVS | clean | 0 router, 0 deck violations; LVS passed | compact-4 sign-off |
+| Throughput, latency | as the base | 0.597 steps per marcher per cycle, 878 cycles | compact-4 sign-off |
+| Scan shift through all 16 chains | pass | pass | compact-4 |
+| Sign-off | SIGNOFF PASS | **FAIL: electrical (slew), record (no row)** | compact-4 |
 
 Each derivative figure comes from the run named in its row.
 
@@ -184,7 +195,9 @@ to `rtl/` needs a reason from a report, a review or a failing test.
 Figures in this file come from the release build of 1.0.1 (databases built
 from b82ea3c, `runs/release-1.0.1.rst`) and, in release 1.0's table, from
 runs closure-3 and eco-1 and their sign-off runs, except where a table names
-another run; the run records in `runs/` give the report lines behind them.
+another run; the derivative's figures come from compact-4, whose closed
+database was built with the flow of 5d4f5ae (`runs/compact-4.rst`). The run
+records in `runs/` give the report lines behind them.
 
 ## Tools
 
