@@ -238,6 +238,52 @@ proc shift_only {endpoints} {
 # The main session times the functional mode, in which the scan inputs are
 # constant, so the count comes from the buffer's fast-corner delay
 # (BUFx2_ASAP7_75t_R, about 13 ps at FF).
+# Give the largest buffer to each buffer of the scan-enable tree that drives
+# at least the given number of pins. The closure's constraints hold scan_en
+# by case analysis, so repair_design never sees the slew of its constant
+# nets, while sign-off checks slew in every mode: the derivative's closed
+# database had 35 scan-enable pins over the 320 ps limit on one net of 84
+# loads behind a BUFx10. Resizing keeps the loads' wires, and builds no
+# buffer tree from the guides, which stops the resizer on a closed database
+# (RSZ-0074).
+proc size_test_port_buffers {fanout} {
+  set block [ord::get_db_block]
+  set master BUFx24_ASAP7_75t_L
+  set nets [list [[sta::sta_to_db_port [get_ports scan_en]] getNet]]
+  set seen {}
+  set sized 0
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [[$inst findITerm Y] getNet]
+      if {$output eq "NULL"} {
+        continue
+      }
+      set loads 0
+      foreach load [$output getITerms] {
+        if {[$load isInputSignal]} {
+          incr loads
+        }
+      }
+      if {$loads >= $fanout && ![string match BUFx24_* [[$inst getMaster] getName]]} {
+        puts "eco: scan-enable buffer [$inst getName] ([[$inst getMaster] getName], $loads loads) to $master"
+        replace_cell [sta::find_instance [$inst getName]] $master
+        incr sized
+      }
+      lappend nets $output
+    }
+  }
+  puts "eco: $sized scan-enable buffers sized up"
+}
+
 proc repair_shift_hold {endpoints setup_margin} {
   set added 0
   set left 0
@@ -654,6 +700,9 @@ for {set round 1} {$round <= $rounds} {incr round} {
   repair_timing -setup -setup_margin $setup_margin {*}$repair_args
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$repair_args
   repair_shift_hold $shift_endpoints $setup_margin
+  if {[env_var_exists_and_non_empty ECO_TEST_PORT_FANOUT]} {
+    size_test_port_buffers $::env(ECO_TEST_PORT_FANOUT)
+  }
 
   # Lock every cell that the ECO left as it was
   set locked {}
