@@ -345,19 +345,48 @@ failure described in ``flow/eco.tcl``), so a6ba549 reverts it: the
 committed flow builds the second pass above, which met timing and fails
 sign-off on the scan-enable slew. That run was stopped at 05:02 UTC.
 
+Sizing up the scan-enable buffers
+---------------------------------
+
+938330d gives the second pass a step that needs no buffer tree: each buffer
+of the scan-enable tree that drives 64 or more pins takes ``BUFx24``
+(``ECO_TEST_PORT_FANOUT``; the base's closure is unchanged). The second pass
+was run again with it at 05:13 UTC (a first start at 05:03 also took
+``BUFx24`` of the SL Vt down to L and was stopped, and the step now leaves
+every ``BUFx24`` as it is). It sized up 10 buffers (``place10540`` with 84
+loads and nine others with 64 to 76), changed 22 instances in all (6 added,
+16 resized) and met both modes again::
+
+   eco:   func  SS setup    -11.3 ->     15.0   hold     24.4 ->     24.5
+   eco:   func  TT setup    194.9 ->    194.9   hold     16.1 ->     16.4
+   eco:   func  FF setup    273.4 ->    273.4   hold      9.0 ->     10.0
+
+Its sign-off still fails on slew, on fewer pins and on other nets::
+
+   fail slew/func/SS: 27 pins over; worst g_marcher[6].u_marcher.tile[3]$_DFF_P_/SE 0.3464 ns (at most 0.32)
+   fail slew/func/FF: 31 pins over; worst g_marcher[6].u_marcher.tile[3]$_DFF_P_/SE 0.3728 ns (at most 0.32)
+
+So the slew on these nets comes mostly from their wires, and a stronger
+driver does not bring it under the limit: their loads have to be split. A
+``--record`` run started beside it was stopped once ``electrical`` had
+failed.
+
 Not done
 --------
 
-- The scan-enable slew (35 pins, up to 52 ps over the 320 ps limit). The
-  repair must not build trees from the guides: sizing up the scan-enable
-  buffers of over-limit nets, or splitting their loads with
-  ``insert_buffer -load_pins`` as the port-register step does, in the
-  second pass with the case analysis lifted, is the next change to try.
+- The scan-enable slew (27 to 31 pins, up to 53 ps over the 320 ps limit
+  after the sizing step). The repair must not build trees from the guides:
+  splitting the loads of each over-limit net with ``insert_buffer
+  -load_pins``, as the port-register step places its buffers, in the
+  second pass, is the next change to try. The flow's own repairs, which run
+  with the scan ports free, could also be given a slew margin on the
+  scan-enable tree before routing.
 - ``signoff run signoff/rce_compact.toml --record`` and ``--release``,
   ``make views VARIANT=compact`` and its read-back check.
 - A ``make signoff-compact`` that passes from a clean checkout: this build
   began from a clean checkout of e6af438 and took 14657b0, 65200b3 and
-  5d4f5ae into its folder between runs, so it is not that build. Its first
+  5d4f5ae (and later 938330d) into its folder between runs, so it is not
+  that build. Its first
   pass's output was copied into the second pass's input by hand once
   (above), and once its date was renewed so that make would not run the
   first pass again for a change that did not concern it.
