@@ -366,6 +366,14 @@ Its sign-off still fails on slew, on fewer pins and on other nets::
    fail slew/func/SS: 27 pins over; worst g_marcher[6].u_marcher.tile[3]$_DFF_P_/SE 0.3464 ns (at most 0.32)
    fail slew/func/FF: 31 pins over; worst g_marcher[6].u_marcher.tile[3]$_DFF_P_/SE 0.3728 ns (at most 0.32)
 
+The rest of that sign-off (``build/signoff/rce_compact/report.json``, the
+database the committed flow builds): setup +15.0 / +194.9 / +273.4 ps and
+hold +24.5 / +16.4 / +10.0 ps at SS / TT / FF, port registers 22.5 / 21.4 /
+25.2 ps, drop 1.45% and 0.61%, 73.08 mW, 27 checks passed, ``record``
+failed for want of the row; the project's checks passed again (scan shift
+and its broken copy, placement figures with SLVT at 4,768 cells or 9.1%,
+clock report and its fault copy, banned count) and so did the bump check.
+
 So the slew on these nets comes mostly from their wires, and a stronger
 driver does not bring it under the limit: their loads have to be split. A
 ``--record`` run started beside it was stopped once ``electrical`` had

@@ -150,15 +150,17 @@ clean checkout of e6af438 at twelve threads, routed clean and its closure,
 now in two passes (the second repairs on the first's own extraction, after
 the first pass's estimates read 40 ps optimistic on the worst path), met
 both modes at every corner. Its sign-off on the closed database (commit
-5d4f5ae's flow) ended `SIGNOFF FAIL rce_compact (not signed off): 27
-passed; failed: electrical, record`: 35 scan-enable pins are up to 52 ps
-over the 320 ps slew limit, because the closure's constraints hold
-`scan_en` constant, so its repair never sees that net; and
-`runs/signoff.csv` has no derivative row, as no `--record` run was made. A
-repair of that slew (d1c785a) stopped with RSZ-0074 and was reverted. Open:
+938330d's flow) ended `SIGNOFF FAIL rce_compact (not signed off): 27
+passed; failed: electrical, record`: 27 to 31 scan-enable pins are up to
+53 ps over the 320 ps slew limit, because the closure's constraints hold
+`scan_en` constant, so its repair never sees those nets, and sizing up
+their buffers (938330d) took them only from 35 pins to 27 at SS; and
+`runs/signoff.csv` has no derivative row, as no `--record` run was
+finished. A `repair_design` of that slew (d1c785a) stopped with RSZ-0074
+and was reverted. Open:
 the scan-enable slew, the `--record` and `--release` runs, `make views
 VARIANT=compact`, and a `make signoff-compact` that passes from a clean
-checkout (compact-4 took three flow commits into its folder between runs).
+checkout (compact-4 took four flow commits into its folder between runs).
 The project's checks on the closed database passed: scan shift through all
 16 chains and its broken copy, placement figures, clock report and its
 fault copy, banned-cell count, bump check.
@@ -170,11 +172,11 @@ fault copy, banned-cell count, bump check.
 | Starting utilization | 63% to 65% | 64%; 66.2% final | compact-1, compact-4 |
 | Banned cells | 0 | 0 on the closed database (`make banned-count`) | compact-4 |
 | Global route | no overflow | 0 on every layer, 25.12% used | compact-4 |
-| Setup at SS, 1.0 GHz | no violation | +15.0 ps (+194.0 TT, +273.4 FF); -61.9 on the routed database before the closure | compact-4 sign-off |
-| Hold, both modes, every corner | no violation | +24.4 / +16.4 / +10.0 ps at SS / TT / FF | compact-4 sign-off |
+| Setup at SS, 1.0 GHz | no violation | +15.0 ps (+194.9 TT, +273.4 FF); -61.9 on the routed database before the closure | compact-4 sign-off |
+| Hold, both modes, every corner | no violation | +24.5 / +16.4 / +10.0 ps at SS / TT / FF | compact-4 sign-off |
 | Port registers near the mean | specification's 30 ps; sign-off's 50 ps | 22.5 / 21.4 / 25.2 ps at SS / TT / FF | compact-4 sign-off |
-| Slew | Liberty and SDC limits | **35 scan-enable pins over, worst 372.4 ps of 320 at FF (open)** | compact-4 sign-off |
-| SLVT share | at most 32% | 9.2% (4,769 cells) | compact-4 (`make place-figures`) |
+| Slew | Liberty and SDC limits | **27 / 29 / 31 scan-enable pins over at SS / TT / FF, worst 372.8 ps of 320 (open)** | compact-4 sign-off |
+| SLVT share | at most 32% | 9.1% (4,768 cells) | compact-4 (`make place-figures`) |
 | Static IR drop per rail | at most 2% | 1.45% VDD, 0.61% VSS | compact-4 sign-off |
 | Power | reported | 73.08 mW | compact-4 sign-off |
 | Routing, DRC, LVS | clean | 0 router, 0 deck violations; LVS passed | compact-4 sign-off |
@@ -196,7 +198,7 @@ Figures in this file come from the release build of 1.0.1 (databases built
 from b82ea3c, `runs/release-1.0.1.rst`) and, in release 1.0's table, from
 runs closure-3 and eco-1 and their sign-off runs, except where a table names
 another run; the derivative's figures come from compact-4, whose closed
-database was built with the flow of 5d4f5ae (`runs/compact-4.rst`). The run
+database was built with the flow of 938330d (`runs/compact-4.rst`). The run
 records in `runs/` give the report lines behind them.
 
 ## Tools
