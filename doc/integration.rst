@@ -669,7 +669,7 @@ The drop limit is the base's, 2% of the supply on each rail at SS with the
 SRAMs at 3 and 2 mW. Sign-off of compact-4's closed database read 1.45%
 (9.15 mV) on ``VDD``, worst at (2.565, 156.87) um in the north-west corner,
 and 0.61% (3.85 mV) on ``VSS``, worst at the SRAM of bank 7. That database
-is not signed off (35 scan-enable pins over the slew limit), so these
+is not signed off (27 to 31 scan-enable pins over the slew limit), so these
 figures may still move with the repair of that net.
 
 Its hand-off files will be those of the table below, written by ``make views
