@@ -92,10 +92,10 @@ reason = "core-ready status level, read by the ring in STATUS and to start the r
 scheme = "qualified"
 from = ["u_ring_node.committed_set"]
 to = ["u_config_sync.config_bank0", "u_config_sync.config_bank1"]
-reason = "the ring holds the committed set from its request until the acknowledge, and the bank clock gates open only on the synchronized config request"
+reason = "the ring holds the committed set from its request until the acknowledge, and the bank clock gates open only on the synchronized config request and while the core is in reset, when the bank registers load their reset value and take nothing from the ring"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_node.trig_index", "u_ring_node.trig_word"]
 to = ["u_config_sync.trig_wr_index", "u_config_sync.trig_wr_data"]
-reason = "the ring holds the trig entry from its request until the acknowledge, and the trig clock gate opens only on the synchronized trig request"
+reason = "the ring holds the trig entry from its request until the acknowledge, and the trig clock gate opens only on the synchronized trig request and while the core is in reset. In reset the two registers can sample a changing trig entry without a qualifier, but that value is never used, because trig_wr_en is held low in reset and the first apply after the release reloads both registers on the edge that raises trig_wr_en"
