@@ -70,7 +70,7 @@ alone.
        cycles), and the throughput estimate used 8 fetches a beam where
        about 9.65 is right.
      - low
-     - ``MARCHERS`` is 7 to 10; the estimates are about 0.62 steps a cycle
+     - ``MARCHERS`` is 8 to 10; the estimates are about 0.62 steps a cycle
        and 860 cycles a particle.
      - bench run ``workload`` (``particle_cycles``,
        ``steps_per_marcher_cycle``)

@@ -403,15 +403,16 @@ section Register ring.
 After a reset, software loads the trig table entry by entry, writes the
 configuration registers, writes ``COMMIT``, and waits for the busy bit of
 ``STATUS`` to clear after each trig entry and after the commit. It then loads
-tiles and a scan and sends poses, the first pose of each scan with its
-new-scan bit set. This is the interface specification's section Software
-sequence.
+the tiles with the barrier bit set on the last tile word, loads a scan, and
+sends poses, the first pose of each scan with its new-scan bit set. This is
+the interface specification's section Software sequence.
 
 To move the window, stop sending poses, wait for all outstanding scores,
-write the new tiles, commit the new origin, wait for busy to clear, and resume
-(the specification, section Configuration banks). Particles in flight keep the
-configuration bank that they started with, so the drain is what keeps a
-particle from being scored against a mix of old and new tiles.
+write the new tiles with the barrier bit set on the last tile word, commit the
+new origin, wait for busy to clear, and resume (the specification, section
+Configuration banks). Particles in flight keep the configuration bank that
+they started with, so the drain is what keeps a particle from being scored
+against a mix of old and new tiles.
 
 Timing views
 ------------

@@ -121,6 +121,9 @@ data unchanged until the transfer.
      - south
      - scan chains 0 to 14 on ``clk``, chain 15 on ``ring_clk``
 
+Outside reset, ``pose_ready`` is low only while two poses wait to start. The
+block holds these two in addition to the particles in its four contexts.
+
 In functional mode hold ``scan_en`` and ``test_mode`` at 0.
 
 Words
@@ -186,7 +189,8 @@ Range words fill the back buffer from its first beam. The scan ends at the
 first beam with its end mark, or at beam 511, and is then complete: 1 to 512
 beams. ``range_ready`` is low while the back buffer holds a completed scan that
 no pose has taken, while a particle in flight still reads the back buffer, and
-while the core is in reset. It is high otherwise.
+while the core is in reset. It is high otherwise. It is already low in the
+cycle after the word that completes a scan.
 
 Tile write
 ~~~~~~~~~~
@@ -195,8 +199,9 @@ A tile word writes the 16 x 8 cells of one tile. Without the barrier bit it is
 written as soon as its bank is granted. With the barrier bit it waits until
 every particle whose pose transferred before it, or in the same cycle, has
 been scored, and no pose that transferred later starts until the write is
-done. ``tile_ready`` is low while the core is in reset, and while the tile
-port's two-word buffer is full.
+done. Tile words are written in the order in which they transfer, so a plain
+word behind a waiting barrier word waits as well. ``tile_ready`` is low while
+the core is in reset, and while the tile port's two-word buffer is full.
 
 Register ring
 -------------
@@ -260,12 +265,13 @@ All registers are 16 bits. Unmapped addresses read 0 and ignore writes.
      - ``COMMIT``
      - W
      -
-     - any write commits the staged configuration
+     - any write commits the staged configuration; reads 0
    * - 0x03
      - ``TRIG_INDEX``
      - R, W
      - 0
-     - bits 7:0, trig-table entry to write
+     - bits 7:0, trig-table entry to write; bits 15:8 read 0 and ignore
+       writes
    * - 0x04 to 0x07
      - ``TRIG_DATA0`` to ``TRIG_DATA3``
      - R, W
@@ -314,17 +320,18 @@ All registers are 16 bits. Unmapped addresses read 0 and ignore writes.
   configuration. It reaches the ring through a synchronizer, so it lags the
   core by up to 3 ``ring_clk`` periods.
 * Busy (bit 1) is high from a commit or trig-write until the core has applied
-  it: the new bank is current, or the table entry is written.
+  it: the new bank is current, or the table entry is written. It clears up
+  to 3 ``ring_clk`` periods after the core has applied the request.
 * Committed (bit 2) is high once a commit has been accepted since the ring's
   reset.
 * Refused (bit 3) is set when a write to ``COMMIT`` or ``TRIG_DATA3`` arrives
-  while busy is high. That write has no effect. Any write to ``STATUS``
-  clears the bit.
+  while busy is high. That write has no effect, and ``TRIG_DATA3`` keeps its
+  value. Any write to ``STATUS`` clears the bit.
 
 The staged registers (0x03 to 0x07 and 0x10 to 0x18) can be written at any
-time. A commit copies 0x10 to 0x18 into the committed set, which is held
-unchanged until the core has taken it. A trig write holds the index and word
-in the same way.
+time, except ``TRIG_DATA3`` while busy is high. A commit copies 0x10 to 0x18
+into the committed set, which is held unchanged until the core has taken it.
+A trig write holds the index and word in the same way.
 
 Software sequence
 ~~~~~~~~~~~~~~~~~
@@ -334,8 +341,8 @@ Software sequence
    next entry.
 #. Write the configuration registers, write ``COMMIT``, and wait for busy to
    clear.
-#. Load tiles and a scan, then send poses. The first pose of each scan has its
-   new-scan bit set.
+#. Load tiles, with the barrier bit set on the last tile word, and a scan,
+   then send poses. The first pose of each scan has its new-scan bit set.
 
 Where requests meet
 -------------------
@@ -349,6 +356,8 @@ Where requests meet
      - One access a cycle. Priority rotates, starting after the last
        requester granted, so each waits at most ``MARCHERS`` grants. The
        order among them is free.
+   * - Tile writes to one tile
+     - Written in port order, so the last one stays.
    * - Plain tile write against a read of the same tile
      - The read returns either the old or the new tile, whole. A beam in
        flight can see either, and later fetches of that beam the same.
@@ -394,7 +403,7 @@ the moment at which the stated conditions first hold.
      - 100 cycles
    * - a barrier tile write lands once every earlier particle has scored
      - 200 cycles
-   * - ``range_ready`` follows a change of its conditions
+   * - ``range_ready`` follows any other change of its conditions
      - 16 cycles
 
 Busy is low at every ring read in which no commit, resend or trig write is
@@ -406,7 +415,10 @@ Resets
 Both resets are synchronized on assertion and release: a reset takes effect
 two to three cycles of its domain's clock after the port changes. Hold each
 for at least 80 ns. The two resets can be applied alone or together, in any
-order.
+order. They act together when ``ring_rst_n`` is asserted first or the two
+overlap by at least 40 ns. When ``rst_n`` is asserted first and the overlap is
+shorter, the outcome is that of ``rst_n`` alone followed by ``ring_rst_n``
+alone, so the core can keep the set committed before the resets.
 
 .. list-table::
    :header-rows: 1
@@ -418,8 +430,10 @@ order.
      - Contexts, buffers, counters, both configuration banks and the score
        port are cleared, and all ready and valid outputs are low. The SRAM
        contents (tiles, scans, trig table) are kept, but both scan buffers are
-       taken as empty. After release, poses wait until the ring has resent
-       the committed set and the core has written it into a bank.
+       taken as empty. Words that the ports accepted and had not yet used
+       are dropped, up to two tile words among them. After release, poses
+       wait until the ring has resent the committed set and the core has
+       written it into a bank.
      - Keeps running. Core ready falls. If a set has been committed since the
        ring's reset, the ring resends it; busy is high until it is applied.
    * - ``ring_rst_n`` alone
@@ -428,7 +442,7 @@ order.
      - All registers return to their reset values, and committed is low.
        Ring words that arrive during the reset are lost; ``ring_out_valid``
        is low.
-   * - both
+   * - both, acting together
      - As for ``rst_n``. Poses wait until a configuration is committed.
      - As for ``ring_rst_n``.
 

@@ -278,6 +278,9 @@ Terms
    T_rand  = W_RAND << 15                         Q1.31
    p       = T_hit + T_short + T_max + T_rand     33 bits, Q2.31
 
+A measured range is at most 0x7FFF, so ``T_max`` is 0 for every beam while
+``RANGE_MAX`` is above 0x7FFF.
+
 ``exp2n(t)`` is 2\ :sup:`-t` in Q1.15 for ``t`` in Q5.8. With ``n = t[12:8]``,
 ``s = t[7:5]`` and ``u = t[4:0]``:
 
@@ -374,7 +377,7 @@ which the poses arrived.
 A pose starts when all of these hold: a context is free, the core holds a
 configuration, no trig-table write waits, no barrier tile write waits for it,
 and, for a pose with its new-scan bit, a completed scan waits in the back
-buffer.
+buffer. Poses start in the order in which they transfer.
 
 Scan buffers
 ~~~~~~~~~~~~
@@ -398,7 +401,9 @@ until the bank is current, so software that waits for busy to clear after a
 commit knows that every later pose is scored with the new configuration.
 
 Moving the window needs a drain: stop sending poses, wait for every score,
-write the tiles, commit the new origin, wait for busy to clear, and resume.
+write the tiles with the barrier bit set on the last tile word, commit the new
+origin, wait for busy to clear, and resume. The barrier is needed because a
+plain tile write can land after busy has cleared.
 
 Clocks and resets
 -----------------
@@ -504,12 +509,25 @@ writer, so a requester waits at most ``MARCHERS`` grants.
 Throughput
 ~~~~~~~~~~
 
+The reference workload is one particle of 60 beams sent to an idle engine
+from the window's centre. The beams are spaced evenly over the turn, each
+offset by up to 255 of the 65,536 angle steps, and the map's cells are
+occupied at random at 3 per mille. ``RANGE_MAX`` is set so that the beams
+average 64 cells, so each beam ends at an occupied cell or at the maximum
+range. The particle's cycles are counted from its pose transfer to
+``score_valid``. The sustained rate, at least 0.5 cell steps per marcher per
+cycle, is measured on 40 poses over the same scan and map, offered back to
+back, each within 4 cells of the centre at a random heading. It is their cell
+steps divided by ``MARCHERS`` and by the cycles from the first pose transfer
+to the last ``score_valid``.
+
 A 60-beam particle of 64 cells a beam is 3,840 steps. Over 0 to 45 degrees a
 64-cell beam crosses about 8.65 tile edges on average, so with its start tile
 it makes about 9.65 fetches, which add about 39 stall cycles to its 64 steps.
 A marcher then runs at about 0.62 steps a cycle, and eight marchers score such
 a particle in about 860 cycles on an idle engine, against the requirement of
-under 1,000. Six marchers would take about 1,050, so ``MARCHERS`` is 7 to 10.
+under 1,000. Six marchers would take about 1,050 and seven about 1,000,
+so ``MARCHERS`` is 8 to 10.
 
 Floorplan
 ---------
