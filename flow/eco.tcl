@@ -284,6 +284,156 @@ proc size_test_port_buffers {fanout} {
   puts "eco: $sized scan-enable buffers sized up"
 }
 
+# Return the nets of the scan-enable tree, from the port through its buffers
+proc test_port_nets {} {
+  set nets [list [[sta::sta_to_db_port [get_ports scan_en]] getNet]]
+  set seen {}
+  set tree {}
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    lappend tree $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [$inst findITerm Y]
+      if {$output ne "NULL"} {
+        lappend nets [$output getNet]
+      }
+    }
+  }
+  return $tree
+}
+
+# Return the worst slew of a pin over every loaded corner, in ps
+proc pin_slew {pin} {
+  set slew 0.0
+  foreach vertex [$pin vertices] {
+    foreach scene [sta::scenes] {
+      foreach edge {rise fall} {
+        set slew [expr {max($slew, [$vertex slew_scenes_string $edge [list $scene] max 0 1])}]
+      }
+    }
+  }
+  return $slew
+}
+
+# Return each load pin of a net with its slew and its cell's middle in um
+proc net_loads {net} {
+  set microns [[ord::get_db_block] getDbUnitsPerMicron]
+  set loads {}
+  foreach pin [get_pins -quiet -of_objects [sta::find_net [$net getName]]] {
+    if {[get_property $pin direction] ne "input"} {
+      continue
+    }
+    set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
+    lappend loads [list $pin [pin_slew $pin] \
+      [expr {([$box xMin] + [$box xMax]) / 2.0 / $microns}] \
+      [expr {([$box yMin] + [$box yMax]) / 2.0 / $microns}]]
+  }
+  return $loads
+}
+
+# Halve a list of loads across the longer side of their box until each part
+# holds at most the given count
+proc split_loads {loads size} {
+  if {[llength $loads] <= $size} {
+    return [list $loads]
+  }
+  set xs [lmap load $loads {lindex $load 2}]
+  set ys [lmap load $loads {lindex $load 3}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -real -index [expr {$width >= $height ? 2 : 3}] $loads]
+  set half [expr {[llength $sorted] / 2}]
+  concat [split_loads [lrange $sorted 0 [expr {$half - 1}]] $size] \
+    [split_loads [lrange $sorted $half end] $size]
+}
+
+# Return the scan-enable nets with a load over the given slew, each with its
+# loads, and print the worst. Nets named in the dictionary estimated are
+# judged against the second slew instead.
+proc test_port_misses {label limit {estimated {}} {target 0}} {
+  set misses {}
+  set worst 0.0
+  set worst_pin ""
+  set over 0
+  foreach net [test_port_nets] {
+    set bound [expr {[dict exists $estimated [$net getName]] ? $target : $limit}]
+    set loads [net_loads $net]
+    set net_over 0
+    foreach load $loads {
+      lassign $load pin slew
+      if {$slew > $worst} {
+        set worst $slew
+        set worst_pin [get_full_name $pin]
+      }
+      if {$slew > $bound} {
+        incr net_over
+      }
+    }
+    if {$net_over} {
+      incr over $net_over
+      dict set misses [$net getName] $loads
+    }
+  }
+  puts [format "eco: scan-enable slew %s: worst %.1f ps (%s), %d pins on %d nets over %.1f ps%s" \
+    $label $worst $worst_pin $over [dict size $misses] $limit \
+    [expr {[dict size $estimated] ? [format " (%.1f ps on %d estimated nets)" $target [dict size $estimated]] : ""}]]
+  return $misses
+}
+
+# Split the loads of each scan-enable net with a load pin over the given slew
+# (ps) into groups of at most the given count, each behind a new buffer at its
+# middle. The nets that the split changes are then estimated from placement,
+# which read about half the extracted slew on these nets in compact-4 (198
+# against 361 ps on the same net), so they are split again, for up to four
+# passes, while a load reads over the lower target.
+# The closure's constraints hold scan_en by case analysis, so repair_design
+# never sees these nets, while sign-off checks slew in every mode: on the
+# derivative's closed database 27 to 31 scan-enable pins were up to 53 ps over
+# the 320 ps limit, on nets whose slew comes mostly from their wires, so a
+# larger driver did not bring them under it. The case analysis is lifted for
+# the measure only. insert_buffer builds no tree from the guides, which stops
+# the resizer on a closed database (RSZ-0074).
+proc split_test_port_nets {limit target size} {
+  set port [get_ports scan_en]
+  unset_case_analysis $port
+  set added 0
+  set estimated {}
+  for {set split 1} {$split <= 4} {incr split} {
+    set misses [test_port_misses "before split $split" $limit $estimated $target]
+    if {![dict size $misses]} {
+      break
+    }
+    dict for {name loads} $misses {
+      if {[llength $loads] < 2} {
+        puts "eco: scan-enable net $name has one load, left as it is"
+        continue
+      }
+      set groups [split_loads $loads [expr {min($size, ([llength $loads] + 1) / 2)}]]
+      puts "eco: scan-enable net $name, [llength $loads] loads in [llength $groups] groups"
+      dict set estimated $name 1
+      foreach group $groups {
+        set pins [lmap load $group {lindex $load 0}]
+        set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 3}]] / [llength $group]}]
+        insert_buffer -buffer_cell $::env(ECO_TEST_PORT_BUFFER) -net [sta::find_net $name] -load_pins $pins \
+          -location [list $x $y] -buffer_name test_port_buffer_ -net_name test_port_net_
+        dict set estimated [[[sta::sta_to_db_pin [lindex $pins 0]] getNet] getName] 1
+        incr added
+      }
+    }
+  }
+  test_port_misses "after $added buffers" $limit $estimated $target
+  set_case_analysis 0 $port
+}
+
 proc repair_shift_hold {endpoints setup_margin} {
   set added 0
   set left 0
@@ -703,6 +853,9 @@ for {set round 1} {$round <= $rounds} {incr round} {
   if {[env_var_exists_and_non_empty ECO_TEST_PORT_FANOUT]} {
     size_test_port_buffers $::env(ECO_TEST_PORT_FANOUT)
   }
+  if {[env_var_exists_and_non_empty ECO_TEST_PORT_SLEW]} {
+    split_test_port_nets $::env(ECO_TEST_PORT_SLEW) $::env(ECO_TEST_PORT_TARGET) $::env(ECO_TEST_PORT_GROUP)
+  }
 
   # Lock every cell that the ECO left as it was
   set locked {}
@@ -948,6 +1101,11 @@ extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/6_1_fill.spef
 read_corner_spef $::env(RESULTS_DIR)/6_1_fill.spef
 report_corners "after the ECO, extracted with the kit's rules"
+if {[env_var_exists_and_non_empty ECO_TEST_PORT_SLEW]} {
+  unset_case_analysis [get_ports scan_en]
+  test_port_misses "after the ECO, extracted" $::env(ECO_TEST_PORT_SLEW)
+  set_case_analysis 0 [get_ports scan_en]
+}
 puts "eco: $changed instances changed ($added added, $removed removed, $resized resized, $moved moved)"
 puts "eco: [count_banned $block $banned] banned instances left"
 

@@ -68,6 +68,16 @@ ifeq ($(DERIVATIVE),compact)
 # mk/eco.mk): from the first pass's guides the resizer stopped with RSZ-0074.
 CLOSURE_PASS1 = $(CLOSURE_RESULTS)/6_1_pass1.odb
 
+# The second pass also repairs the scan-enable tree, whose nets the
+# constraints hold constant. It gives BUFx24 to each buffer with 64 or more
+# loads, then splits every net with a load over 270 ps on the first pass's
+# extraction (sign-off's limit is 320) into groups of up to 20 loads behind a
+# BUFx8, until the changed nets read under 150 ps on placement estimates.
+# compact-4's sign-off found 27 to 31 pins up to 53 ps over the limit after
+# the sizing alone.
+CLOSURE_TEST_PORT = ECO_TEST_PORT_FANOUT=64 ECO_TEST_PORT_SLEW=270 ECO_TEST_PORT_TARGET=150 \
+  ECO_TEST_PORT_GROUP=20 ECO_TEST_PORT_BUFFER=BUFx8_ASAP7_75t_L
+
 $(CLOSURE_PASS1): $(CLOSURE_SPEF) $(ECO_SCRIPTS)
 	$(RUN) FLOW_VARIANT=$(CLOSURE_VARIANT) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_closure \
 	  $(CLOSURE_VIEWS) $(CLOSURE_MARGINS) ECO_NEXT_PASS=1 ECO_ODB=$(CLOSURE_SOURCE)/6_final.odb \
@@ -78,7 +88,7 @@ $(CLOSURE_PASS1): $(CLOSURE_SPEF) $(ECO_SCRIPTS)
 $(CLOSURE_RESULTS)/6_final.gds: $(CLOSURE_PASS1)
 	$(RUN) FLOW_VARIANT=$(CLOSURE_VARIANT) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_closure_pass2 \
 	  $(CLOSURE_VIEWS) $(subst ECO_SETUP_MARGIN=$(CLOSURE_SETUP_MARGIN),ECO_SETUP_MARGIN=10,$(CLOSURE_MARGINS)) \
-	  $(ECO_START) ECO_TEST_PORT_FANOUT=64 ECO_ODB=$(CLOSURE_PASS1) ECO_SDC=$(CLOSURE_SOURCE)/6_final.sdc \
+	  $(ECO_START) $(CLOSURE_TEST_PORT) ECO_ODB=$(CLOSURE_PASS1) ECO_SDC=$(CLOSURE_SOURCE)/6_final.sdc \
 	  ECO_SPEF=$(CLOSURE_RESULTS)/6_1_pass1.spef
 	$(ORFS) FLOW_VARIANT=$(CLOSURE_VARIANT) do-6_report
 	cp $(CLOSURE_RESULTS)/6_1_fill.sdc $(CLOSURE_RESULTS)/6_final.sdc
