@@ -14,6 +14,21 @@ rce,setup_slack_ns,0.00238
 rce,synth_cells,47887
 rce,timed_endpoints,32496
 rce,wire_length_um,506319
+rce_compact,bench_particle_cycles,878
+rce_compact,bench_steps_per_marcher_cycle,0.597
+rce_compact,cell_area_um2,7505.78
+rce_compact,core_area_um2,31572.7
+rce_compact,die_area_um2,33139.9
+rce_compact,excepted_endpoints,1496
+rce_compact,exceptions,23
+rce_compact,hold_slack_ns,0.00982
+rce_compact,max_delays_ns,1
+rce_compact,period_ns,1
+rce_compact,power_mw,73.0827
+rce_compact,setup_slack_ns,0.016284
+rce_compact,synth_cells,47887
+rce_compact,timed_endpoints,32496
+rce_compact,wire_length_um,499262
 rce_eco,bench_particle_cycles,878
 rce_eco,bench_steps_per_marcher_cycle,0.597
 rce_eco,cell_area_um2,7482.78
