@@ -485,11 +485,9 @@ Compact derivative
 
 The compact derivative is a second product from the same RTL, ports, clocks,
 modes and port budgets, on a smaller die and built on the updated kit from
-synthesis on. It is not signed off yet: its build has reached global route
-(runs compact-1 and compact-2), so the outline, pins, supply straps and bump
-feed points below are those of its floorplan, and its timing, drop and views
-are still to come. Everything in the sections above that is not given here
-applies to it unchanged.
+synthesis on. Release 1.1 signs off its closed database (run compact-5).
+Everything in the sections above that is not given here applies to it
+unchanged.
 
 The die is 206.982 x 160.110 um (33,140 um\ :sup:`2`, 12.3% under the
 base's 37,798), with its origin at 0 0, and the core 202.662 x 155.790 um
@@ -667,15 +665,17 @@ each rail, the feed points are in ``signoff/rce_compact.bumps.toml``
 (180 on ``VDD``, 180 on ``VSS``), written from the derivative's floorplan by
 ``make compact-bumps`` and checked against it by ``make compact-bumps-check``.
 The drop limit is the base's, 2% of the supply on each rail at SS with the
-SRAMs at 3 and 2 mW. Sign-off of compact-4's closed database read 1.45%
+SRAMs at 3 and 2 mW. Sign-off of compact-5's closed database read 1.45%
 (9.15 mV) on ``VDD``, worst at (2.565, 156.87) um in the north-west corner,
-and 0.61% (3.85 mV) on ``VSS``, worst at the SRAM of bank 7. That database
-is not signed off (27 to 31 scan-enable pins over the slew limit), so these
-figures may still move with the repair of that net.
+and 0.61% (3.85 mV) on ``VSS``, worst at the SRAM of bank 7.
 
-Its hand-off files will be those of the table below, written by ``make views
-VARIANT=compact`` into ``build/views/compact/`` and timed and extracted with
-the updated kit's views; they have not been built yet.
+Its hand-off files are those of the table below, written by ``make views
+VARIANT=compact`` into ``build/views/compact/`` and timed with the updated
+kit's views on sign-off's extraction. Built on compact-5's closed database,
+they read setup +16.3, +195.0 and +273.4 ps and hold +24.6, +16.4 and
++9.8 ps at SS, TT and FF in functional mode, and ``make views-check
+VARIANT=compact`` read every view back (11 passed, and its three altered
+abstracts failed as they must).
 
 Hand-off files
 --------------

@@ -274,3 +274,14 @@ without taps and macros.
      - 52,117
      - 7,501 (sign-off's cell area)
      - :doc:`compact-4`
+   * - compact-5
+     - 9876550
+     - clean checkout of 4cf6e6c (3dcfb1a from the clock tree on) at twelve threads: route clean, closure in two passes with the scan-enable split, SIGNOFF PASS rce_compact
+     - -61.9 on the routed database (extracted, updated kit); +16.3 after the closure (sign-off)
+     - 0.0 after the closure
+     - +2.1 at FF on the routed database; +9.8 after the closure (sign-off)
+     - 0 on every layer
+     - 0 router and 0 deck violations
+     - 52,133
+     - 7,506 (sign-off's cell area)
+     - :doc:`compact-5`

@@ -20,6 +20,14 @@ The base's congestion map at global route is `runs/closure-2-congestion.png`
 
 ## Status
 
+Two products are released from the same RTL: the base with its kit-update
+ECO (release 1.0.1, just below) and the compact derivative (release 1.1,
+after the base's tables). Since 1.0.1 the documents and the sign-off
+configurations' crossing reasons have changed in text only, and the closure
+script has gained steps that only the derivative's closure sets (`make -n
+closure` prints the base's commands unchanged). The base's and the ECO's
+builds have not been run again since.
+
 **Release 1.0.1.** Its databases were built by one `make signoff
 NUM_CORES=8` from a clean checkout of b82ea3c into an empty build folder
 (`runs/release-1.0.1.rst`), which ended `18 passed, 0 failed` after 16,881 s
@@ -134,57 +142,62 @@ Open:
   stated power only; SRAM timing is typical only, so figures through an
   SRAM are estimates.
 
-**Compact derivative (release 1.1, under way, not signed off).** Flow
-variant `compact` (`flow/config_compact.mk`) on the updated kit from
-synthesis on, with its own sign-off configuration
-`signoff/rce_compact.toml`, bump model, closure ECO into `compact_closed`,
-`make signoff-compact` and `make views VARIANT=compact`. Its floorplan was
-chosen from three trials through global route (`runs/compact-trial-1.rst`
-to `compact-trial-3.rst`) and reviewed (entries D1 to D6 of the design
-review). Earlier builds (`runs/compact-2.rst`, `compact-3.rst`) found the
-clock tree step's port-register moves leaving the port registers worse than
-it found them (55.1 to 83.0 ps); the derivative now keeps only that step's
-chain lift, judged by the worst offset of every port register
-(`flow/port_skew_global.tcl`). compact-4 (`runs/compact-4.rst`), from a
-clean checkout of e6af438 at twelve threads, routed clean and its closure,
-now in two passes (the second repairs on the first's own extraction, after
-the first pass's estimates read 40 ps optimistic on the worst path), met
-both modes at every corner. Its sign-off on the closed database (commit
-938330d's flow) ended `SIGNOFF FAIL rce_compact (not signed off): 27
-passed; failed: electrical, record`: 27 to 31 scan-enable pins are up to
-53 ps over the 320 ps slew limit, because the closure's constraints hold
-`scan_en` constant, so its repair never sees those nets, and sizing up
-their buffers (938330d) took them only from 35 pins to 27 at SS; and
-`runs/signoff.csv` has no derivative row, as no `--record` run was
-finished. A `repair_design` of that slew (d1c785a) stopped with RSZ-0074
-and was reverted. Open:
-the scan-enable slew, the `--record` and `--release` runs, `make views
-VARIANT=compact`, and a `make signoff-compact` that passes from a clean
-checkout (compact-4 took four flow commits into its folder between runs).
-The project's checks on the closed database passed: scan shift through all
-16 chains and its broken copy, placement figures, clock report and its
-fault copy, banned-cell count, bump check.
+**Compact derivative, release 1.1.** Flow variant `compact`
+(`flow/config_compact.mk`) on the updated kit from synthesis on, with its
+own sign-off configuration `signoff/rce_compact.toml`, bump model, closure
+ECO into `compact_closed`, `make signoff-compact` and `make views
+VARIANT=compact`. Its floorplan was chosen from three trials through global
+route (`runs/compact-trial-1.rst` to `compact-trial-3.rst`) and reviewed
+(entries D1 to D6 of the design review). Its release build is compact-5
+(`runs/compact-5.rst`): a fresh clone of 4cf6e6c at twelve threads, which
+took 3dcfb1a during the clock tree step (the commits between them change no
+file that the flow's stages read), ran `make compact-finish` (1 h 50 min)
+and `make compact-closure` (1 h 8 min). The closure runs in two passes; the
+second splits the scan-enable nets with a load over 270 ps behind new
+buffers, which took the scan-enable pins from up to 372.4 ps to 255.7 ps
+(compact-4 had failed sign-off on 27 to 31 of them over the 320 ps limit).
+Release 1.1 is the database that the flow and closure of 3dcfb1a build,
+with its sign-off figures recorded in b958320. On that database:
+
+    signoff run signoff/rce_compact.toml --record     SIGNOFF PASS rce_compact: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    make signoff-compact NUM_CORES=12                 SIGNOFF PASS rce_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults; 10 passed, 0 failed
+    signoff run signoff/rce_compact.toml --release    SIGNOFF PASS rce_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 | Target | Limit | Compact, measured | Run |
 |---|---|---|---|
-| Die area | at most 34,000 um2 | 33,140 um2 (206.982 x 160.110 um) | compact-1, compact-4 sign-off |
+| Die area | at most 34,000 um2 | 33,140 um2 (206.982 x 160.110 um) | compact-1, compact-5 sign-off |
 | Outline | rectangle, 1.2 : 1 to 1.6 : 1 | 1.30 : 1 | compact-1 |
-| Starting utilization | 63% to 65% | 64%; 66.2% final | compact-1, compact-4 |
-| Banned cells | 0 | 0 on the closed database (`make banned-count`) | compact-4 |
-| Global route | no overflow | 0 on every layer, 25.12% used | compact-4 |
-| Setup at SS, 1.0 GHz | no violation | +15.0 ps (+194.9 TT, +273.4 FF); -61.9 on the routed database before the closure | compact-4 sign-off |
-| Hold, both modes, every corner | no violation | +24.5 / +16.4 / +10.0 ps at SS / TT / FF | compact-4 sign-off |
-| Port registers near the mean | specification's 30 ps; sign-off's 50 ps | 22.5 / 21.4 / 25.2 ps at SS / TT / FF | compact-4 sign-off |
-| Slew | Liberty and SDC limits | **27 / 29 / 31 scan-enable pins over at SS / TT / FF, worst 372.8 ps of 320 (open)** | compact-4 sign-off |
-| SLVT share | at most 32% | 9.1% (4,768 cells) | compact-4 (`make place-figures`) |
-| Static IR drop per rail | at most 2% | 1.45% VDD, 0.61% VSS | compact-4 sign-off |
-| Power | reported | 73.08 mW | compact-4 sign-off |
-| Routing, DRC, LVS | clean | 0 router, 0 deck violations; LVS passed | compact-4 sign-off |
-| Throughput, latency | as the base | 0.597 steps per marcher per cycle, 878 cycles | compact-4 sign-off |
-| Scan shift through all 16 chains | pass | pass | compact-4 |
-| Sign-off | SIGNOFF PASS | **FAIL: electrical (slew), record (no row)** | compact-4 |
+| Starting utilization | 63% to 65% | 64%; 66.2% final | compact-1, compact-5 |
+| Banned cells | 0 | 0 on the closed database (`make banned-count`) | compact-5 |
+| Global route | no overflow | 0 on every layer, 25.12% used | compact-5 |
+| Setup at SS, 1.0 GHz | no violation | +16.3 ps (+195.0 TT, +273.4 FF); -61.9 on the routed database before the closure | compact-5 sign-off |
+| Hold, both modes, every corner | no violation | +24.6 / +16.4 / +9.8 ps at SS / TT / FF | compact-5 sign-off |
+| Port registers near the mean | specification's 30 ps; sign-off's 50 ps | 22.7 / 21.5 / 24.6 ps at SS / TT / FF | compact-5 sign-off |
+| Slew, capacitance | Liberty and SDC limits | 0 pins over; worst slew 298.4 ps at SS (a data pin), scan-enable pins at most 255.7 ps | compact-5 sign-off and closure log |
+| Clock-pin slew at TT | at most 60 ps | 21.5 ps | compact-5 sign-off |
+| SLVT share | at most 32% | 9.1% (4,768 cells) | compact-5 (`make place-figures`) |
+| Static IR drop per rail | at most 2% | 1.45% VDD, 0.61% VSS | compact-5 sign-off |
+| Power | reported | 73.08 mW | compact-5 sign-off |
+| Routing, DRC, LVS | clean | 0 router, 0 deck violations; LVS passed | compact-5 sign-off |
+| Throughput, latency | as the base | 0.597 steps per marcher per cycle, 878 cycles | compact-5 sign-off |
+| Scan shift through all 16 chains | pass | pass, and its broken chain fails | compact-5 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS rce_compact, also with `--release` | compact-5 |
+| Hand-off views | read back | `make views VARIANT=compact`: slacks as sign-off; `views-check` 11 passed, its three altered abstracts failed | compact-5 |
 
 Each derivative figure comes from the run named in its row.
+
+Open for the derivative:
+
+- The release build ran as `make compact-finish`, `make compact-closure`,
+  the `--record` sign-off and then `make signoff-compact` in one clone and
+  build folder, not as one `make signoff-compact` from an empty folder.
+- The scan-enable split counts every net of a cell whose scan-enable pin
+  moved as touched, so the closure also reroutes those cells' clock and data
+  nets (473 of 540 touched nets in compact-5). Its 150 ps target on
+  placement estimates rests on one net's ratio of extraction to estimate
+  (361 to 198 ps).
+- One hold endpoint at FF is at +9.8 ps, under the closure's 10 ps repair
+  margin (not a violation).
 
 ## RTL freeze
 
@@ -197,9 +210,9 @@ to `rtl/` needs a reason from a report, a review or a failing test.
 Figures in this file come from the release build of 1.0.1 (databases built
 from b82ea3c, `runs/release-1.0.1.rst`) and, in release 1.0's table, from
 runs closure-3 and eco-1 and their sign-off runs, except where a table names
-another run; the derivative's figures come from compact-4, whose closed
-database was built with the flow of 938330d (`runs/compact-4.rst`). The run
-records in `runs/` give the report lines behind them.
+another run; the derivative's figures come from compact-5, whose closed
+database was built by the flow and closure of 3dcfb1a (`runs/compact-5.rst`).
+The run records in `runs/` give the report lines behind them.
 
 ## Tools
 
